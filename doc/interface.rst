@@ -1,0 +1,510 @@
+Adour-LCA interface
+===================
+
+Adour-LCA takes interleaved complex samples of four lidar channels, removes
+the outgoing-pulse phase of each shot, forms the products of each sample with
+the conjugates of the previous ``LAGS - 1`` samples of its channel, sums them
+over range gates and shots in one SRAM bank per lag, and sends the sums of the
+last shot of an integration to the spectral estimator. This note gives what is
+seen at the ports and in the ring registers, fully enough to verify the block
+from. ``LAGS`` is 16 unless stated.
+
+All numbers are two's complement. ``round`` is rounding to nearest with ties
+to even, and ``sat(v, n)`` clamps ``v`` to the signed ``n``-bit range.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.5 GHz (667 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - a sample is presented
+   * - ``in_channel``
+     - in
+     - 2
+     - ``clk``
+     - channel of the sample
+   * - ``in_shot_start``
+     - in
+     - 1
+     - ``clk``
+     - the sample is the first of a shot of its channel
+   * - ``in_i``, ``in_q``
+     - in
+     - 12 each
+     - ``clk``
+     - sample, signed
+   * - ``ph_valid``
+     - in
+     - 1
+     - ``clk``
+     - an outgoing-pulse phasor is presented
+   * - ``ph_channel``
+     - in
+     - 2
+     - ``clk``
+     - channel of the phasor
+   * - ``ph_i``, ``ph_q``
+     - in
+     - 12 each
+     - ``clk``
+     - phasor, signed
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - an output word is presented
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - the estimator takes the word
+   * - ``out_data``
+     - out
+     - 128
+     - ``clk``
+     - two lag sums, see Output word
+   * - ``out_channel``
+     - out
+     - 2
+     - ``clk``
+     - channel of the sums
+   * - ``out_gate``
+     - out
+     - 6
+     - ``clk``
+     - gate of the sums
+   * - ``out_lag``
+     - out
+     - 5
+     - ``clk``
+     - lag of the low half, always even
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in``
+     - in
+     - 1
+     - ``ring_clk``
+     - serial data into the ring register
+   * - ``ring_en``
+     - in
+     - 1
+     - ``ring_clk``
+     - shift the ring register one place
+   * - ``ring_upd``
+     - in
+     - 1
+     - ``ring_clk``
+     - update: push the config field, load the status field
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - serial data out of the ring register
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in function
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - opens clock gates and bypasses reset synchronizers, 0 in function
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - scan chain outputs, tied low in the RTL
+
+Every port is sampled or driven on the rising edge of its clock. The block
+puts no combinational path between an input and an output.
+
+Sample path
+-----------
+
+A sample is taken on every rising ``clk`` edge with ``in_valid`` high. There
+is no back pressure: the block takes one sample in every cycle, indefinitely.
+
+Phasor correction. Each channel ``c`` holds a pending phasor and an active
+phasor. A cycle with ``ph_valid`` high writes the pending phasor of
+``ph_channel``. A sample with ``in_shot_start`` high copies the pending phasor
+of its channel to the active one, and the sample itself already uses the new
+active phasor. A phasor written in the same cycle as a shot start of its
+channel is the one that the shot uses. A reset sets every pending and active
+phasor to ``(2047, 0)``.
+
+With the sample ``x`` and the active phasor ``p`` of its channel:
+
+.. code-block:: none
+
+   yi = xi * pi + xq * pq                        (25 bits, exact)
+   yq = xq * pi - xi * pq
+   zi = sat(round(yi / 2**shift), 8)
+   zq = sat(round(yq / 2**shift), 8)
+
+``shift`` is the ring setting (0 to 24). Rounding applies when ``shift`` is at
+least 1, with ties to even on the integer result.
+
+Lag products. For each channel, samples are numbered from the channel's last
+shot start (index 0). Lag ``k`` of sample ``n`` is
+
+.. code-block:: none
+
+   ri = zi[n] * zi[n-k] + zq[n] * zq[n-k]        (17 bits, exact)
+   rq = zq[n] * zi[n-k] - zi[n] * zq[n-k]
+
+where ``z[n-k]`` is taken as 0 when ``n - k`` is negative, that is, before the
+shot start. Lag 0 is the sample power, with ``rq = 0``. Products of every
+valid sample of an enabled channel are formed, whether or not the sample lies
+in a gate, so the first samples of a gate use taps from before the gate.
+
+Gates and shots
+---------------
+
+The sequencer settings (see Ring register map) are the gate offset ``O``, the
+gate length ``L`` (32 to 128), the gate count ``G`` (1 to 64), the shot count
+``S`` (1 to 4,096) and ``shift``.
+
+- A sample of index ``n`` lies in gate ``g = (n - O) / L`` when
+  ``O <= n < O + G * L``. Other samples of the shot are in no gate.
+- A gate ends with its last sample, index ``O + (g + 1) * L - 1``. Its sum is
+  the sum over the gate's samples of the lag products, exact in 24 bits for
+  each of I and Q.
+- Shots are counted per channel. After the sequencer is enabled, the first
+  shot start of a channel begins shot 0 of an integration. Each later shot
+  start begins the next shot. The shot start after shot ``S - 1`` begins shot
+  0 of a new integration.
+- Samples of a channel that has had no shot start since it was enabled or
+  cleared are in no gate.
+
+Bank update. At each gate end, bank ``k`` updates its entry
+``{channel, gate}`` (address ``channel * 64 + gate``) with the gate sum of lag
+``k``:
+
+.. code-block:: none
+
+   entry.i = sat(old.i + sum.i, 32)              old = 0 if the entry is unwritten
+   entry.q = sat(old.q + sum.q, 32)
+
+An entry is unwritten when no gate end of its channel and gate has occurred
+since the channel's integration began. Stored values from an earlier
+integration, or from power-up, are never used. A clamp on I or Q sets the
+saturation flag of lag ``k``.
+
+In shot ``S - 1`` (the last shot), each gate end sends the updated entries of
+all lags to the output, and the entry is left at zero. With ``S = 1``, every
+shot is both the first and the last.
+
+Shot cut short. A shot start of a channel that arrives before the channel's
+last gate has ended (``n < O + G * L - 1`` for the last sample taken) cuts the
+running shot short. The partial sum of an unfinished gate is discarded, gates
+that were not reached are not updated, and the cut-short flag is set. The
+shot still counts. If it was the last shot, only the gates that ended send
+output.
+
+Output word
+-----------
+
+Each gate end of a last shot sends ``ceil(LAGS / 2)`` words, one for each lag
+pair ``{2j, 2j + 1}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content
+   * - ``out_data[31:0]``
+     - 32
+     - entry I of lag ``2j``
+   * - ``out_data[63:32]``
+     - 32
+     - entry Q of lag ``2j``
+   * - ``out_data[95:64]``
+     - 32
+     - entry I of lag ``2j + 1``, 0 if ``2j + 1 >= LAGS``
+   * - ``out_data[127:96]``
+     - 32
+     - entry Q of lag ``2j + 1``, 0 if ``2j + 1 >= LAGS``
+   * - ``out_channel``
+     - 2
+     - channel
+   * - ``out_gate``
+     - 6
+     - gate
+   * - ``out_lag``
+     - 5
+     - ``2j``
+
+A word moves when ``out_valid`` and ``out_ready`` are both high at a rising
+edge. ``out_valid`` never falls and the word never changes while ``out_valid``
+is high and ``out_ready`` is low. ``out_ready`` may change in any cycle and is
+used in the cycle that it is presented.
+
+Words of one gate end leave before any word of a later gate end, and gate ends
+leave in the order in which they occurred. The order of the words of one gate
+end is fixed by the design (pairs nearest the centre first, west half then
+east half, so 3, 2, 1, 0, 4, 5, 6, 7 at ``LAGS = 16``). A bench should check
+the set and the tags rather than rely on that order.
+
+The words pass through a buffer of 16 words. A word that finds the buffer full
+is dropped and sets the overflow flag. Its bank entry is cleared all the same.
+The bank update never waits for the output.
+
+Ring register map
+-----------------
+
+The ring register has ``W = 48 + LAGS`` bits (64 at ``LAGS = 16``). On each
+rising ``ring_clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_upd``
+     - ``ring_en``
+     - action
+   * - 1
+     - any
+     - update (below); no shift
+   * - 0
+     - 1
+     - ``reg <= {ring_in, reg[W-1:1]}``
+   * - 0
+     - 0
+     - hold
+
+``ring_out`` is ``reg[0]``, so a host shifts ``W`` bits in, bit 0 first, and
+reads the old contents in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - written by the host
+     - read by the host
+   * - 0
+     - ``enable``
+     - run the sequencer
+     - last written
+   * - 1
+     - ``clear``
+     - restart every integration
+     - last written
+   * - 13:2
+     - ``offset``
+     - gate offset ``O``, 0 to 4,095 samples
+     - last written
+   * - 20:14
+     - ``length_m1``
+     - ``L - 1``, 31 to 127
+     - last written
+   * - 26:21
+     - ``count_m1``
+     - ``G - 1``, 0 to 63
+     - last written
+   * - 38:27
+     - ``shots_m1``
+     - ``S - 1``, 0 to 4,095
+     - last written
+   * - 43:39
+     - ``shift``
+     - 0 to 24
+     - last written
+   * - ``44 + LAGS - 1``:44
+     - ``sat``
+     - clear mask
+     - saturation flag of each lag
+   * - ``44 + LAGS``
+     - ``overflow``
+     - clear mask
+     - an output word was dropped
+   * - ``45 + LAGS``
+     - ``cut_short``
+     - clear mask
+     - a shot was cut short
+   * - ``46 + LAGS``
+     - ``config_error``
+     - clear mask
+     - the core rejected a config word
+   * - ``47 + LAGS``
+     - ``update_lost``
+     - clear mask
+     - the ring rejected an update (buffer full or crossing held)
+
+Update. A rising ``ring_clk`` edge with ``ring_upd`` high:
+
+1. pushes bits ``W-1:0`` (config field and clear mask) as one word into a
+   four-word buffer toward the core, unless the buffer is full or the crossing
+   is held (see Resets), in which case the word is dropped and
+   ``update_lost`` is set;
+2. loads the status field (bits ``W-1:44``) with the latest status copy from
+   the core and the ring's own ``update_lost`` flag, as they stood before this
+   update; bits 43:0 keep what the host wrote.
+
+Status flags are sticky. A flag is cleared by a 1 in its mask bit of an
+update, so a host clears only the flags that it has read. A flag whose event
+occurs in the same cycle as its clear stays set. ``update_lost`` is cleared at
+the update itself. The core's flags are cleared when the core takes the word,
+within 4 ring periods. The status copy lags the core's flags by at most 6
+ring periods, so a snapshot taken soon after a clear can still show the
+cleared flag.
+
+Config word. The core takes each word from the buffer in order and first
+applies its clear mask. It then checks the settings: a ``length_m1`` below 31
+or a ``shift`` above 24 rejects the whole word and sets ``config_error``.
+A valid word acts as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequencer
+     - word
+     - outcome
+   * - disabled
+     - ``enable`` 0
+     - settings loaded, stays disabled
+   * - disabled
+     - ``enable`` 1
+     - settings loaded and enabled; every channel waits for its next shot
+       start, which begins shot 0
+   * - enabled
+     - ``enable`` 0
+     - disabled at once; settings loaded
+   * - enabled
+     - ``enable`` 1, same settings, ``clear`` 0
+     - no effect
+   * - enabled
+     - ``enable`` 1, same settings, ``clear`` 1
+     - every channel abandons its integration; its next shot start begins
+       shot 0
+   * - enabled
+     - ``enable`` 1, other settings
+     - rejected, ``config_error`` set, no other effect
+
+So a host that polls status writes the running configuration back unchanged,
+and settings change only through a disabled sequencer. Disabling or clearing
+discards partial gate sums and the integrations in progress. Gate ends that
+have already occurred complete their bank updates and output words.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through
+synchronizers. Each must be held low for at least 4 ``ring_clk`` periods
+with both clocks running. Both may be asserted together in any order.
+
+Core reset (``rst_n`` low):
+
+- ``out_valid`` is low, ``out_ready`` and the sample and phasor ports are
+  ignored;
+- the sequencer is disabled with all settings zero, every phasor is
+  ``(2047, 0)``, the core's flags, the output buffer and all bank update state
+  are cleared, and every bank entry counts as unwritten;
+- the crossing is held, so ring updates are rejected and set ``update_lost``,
+  and the status copy reads zero once the core's cleared flags have crossed.
+
+Ring reset (``ring_rst_n`` low):
+
+- the ring register, ``ring_out`` and ``update_lost`` are cleared and the
+  ring ports are ignored;
+- the core keeps running and keeps its settings, flags and integrations. The
+  crossing is held, and the config buffer is emptied at both ends.
+
+Let ``e0`` be the first rising ``clk`` edge that samples ``rst_n`` high. A
+sample or phasor presented at edge ``e0 + 4`` or later is taken, one at
+``e0 + 1`` or earlier is ignored, and edges between are free. ``out_ready``
+follows the same rule. The sequencer is disabled after a core reset, so
+samples have no effect until a config word enables it.
+
+Let ``r0`` be the first rising ``ring_clk`` edge that samples ``ring_rst_n``
+high. A ring shift or update at ``r0 + 2`` or later is taken. An update from
+``r0 + 2`` until the crossing is released, 4 ring periods after the later of
+the two resets ends, is either accepted or rejected with ``update_lost``;
+from ``r0 + 6`` it is accepted unless the buffer is full. The same holds for
+updates after ``rst_n`` rises, counted from the first ring edge after it.
+
+A ring update sent in the 3 ring periods after ``rst_n`` falls can be
+accepted by the ring and then erased by the core reset. A host must not update
+the ring while it resets the core.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - phasor write and shot start of its channel, same cycle
+     - the shot uses the new phasor
+   * - phasor write of another channel during a shot
+     - takes effect at that channel's next shot start
+   * - four channels end gates in consecutive cycles
+     - all four updates complete, in order of gate end; the fourth starts
+       within ``3 * max(LAGS/2, 4) + 4`` cycles, before any channel can end
+       another gate
+   * - last-shot update and a full output buffer
+     - each word that finds the buffer full is dropped, ``overflow`` set;
+       the entries are cleared
+   * - last-shot update of one integration and the first shot start of the
+       next, queued behind other updates
+     - the update sends the full sum; whether an entry is written is decided
+       in sample order, when the gate end occurs
+   * - ring update during an integration, same settings
+     - no effect on the integration
+   * - ring update during an integration, other settings
+     - rejected, ``config_error`` set
+   * - ring update with the config buffer full
+     - dropped, ``update_lost`` set
+   * - status clear and the flag's event in the same cycle
+     - the flag stays set
+   * - core reset during a transfer on the output
+     - ``out_valid`` falls; the word is not delivered
+   * - ring reset during shifting or an update
+     - the ring register clears; a word already in the buffer may or may not
+       reach the core, never in part
+   * - core reset in the middle of an integration
+     - the integration is lost; every entry counts as unwritten afterwards
+
+Throughput
+----------
+
+At 93% valid on the 667 ps clock the block takes
+``0.93 / 0.667 ns = 1,394`` MS/s, the 1.4 GS/s (4 x 350 MS/s) of the
+requirements. The bench's workload run prints ``FIGURE msps N`` from the
+samples taken and the simulated time.
