@@ -1,0 +1,41 @@
+{
+  "top": "lca",
+  "files": [
+    "rtl/lca_icg.sv",
+    "rtl/lca_sync.sv",
+    "rtl/lca_rst_sync.sv",
+    "rtl/lca_pulse_sync.sv",
+    "rtl/lca_toggle_sync.sv",
+    "rtl/lca_gray_fifo.sv",
+    "rtl/lca_sram.sv",
+    "rtl/lca_input.sv",
+    "rtl/lca_seq.sv",
+    "rtl/lca_slice.sv",
+    "rtl/lca_collect.sv",
+    "rtl/lca_ofifo.sv",
+    "rtl/lca_ring.sv",
+    "rtl/lca.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.667, "target_ns": 0.667},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lca_tb",
+    "files": ["tb/fakeram_256x64.sv", "tb/lca_model.sv", "tb/lca_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/lca_model.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
