@@ -1,0 +1,69 @@
+# CORNERS
+# Repair and reports after placement time the slow corner for setup and the fast one for hold
+# in one session. The SRAM has only its typical view, which serves every corner.
+set corner_views {slow SS fast FF typical TT}
+set repair_corners {slow fast}
+
+proc corner_libraries {view} {
+  global lib_dir sram_lib
+  set files {}
+  foreach vt {R L SL} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${view}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${view}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${view}_nldm_211120.lib.gz
+    }
+  }
+  lappend files $sram_lib
+}
+
+proc read_corners {corners} {
+  global tech_lef cell_lefs sram_lef corner_views
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  foreach corner $corners {
+    foreach lib [corner_libraries [dict get $corner_views $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $::dont_use
+}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set root_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_step 56.0
+set clock_max_skew 30
+set clock_sink_slew 60
+set hold_margin 5
+set ring_clock_buffer BUFx8_ASAP7_75t_L
+set bank_gate ICGx8DC_ASAP7_75t_R
+set bank_clock_levels_up 3
+set bank_clock_buffer BUFx12f_ASAP7_75t_L
+
+# ROUTING
+set global_route_adjustment 0.25
+set antenna_diode ""
+set route_threads 8
+
+# FINISHING
+set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# REPORTS
+proc report_stage_timing {} {
+  foreach scene [sta::scenes] {
+    foreach side {max min} check {setup hold} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" [$scene name] $check $worst $total]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -1,0 +1,99 @@
+# KIT
+set platform $env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef }]
+set sram_master fakeram_256x64
+set sram_lef $platform/lef/$sram_master.lef
+set sram_lib $lib_dir/$sram_master.lib
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+# Fractional drives crowd the pins, and repair adds no clock gates or latches.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+proc slow_libraries {} {
+  global lib_dir sram_lib
+  set files {}
+  foreach vt {R L SL} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_211120.lib.gz
+    }
+  }
+  lappend files $sram_lib
+}
+
+proc read_kit {} {
+  global tech_lef cell_lefs sram_lef
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  foreach lib [slow_libraries] {
+    read_liberty $lib
+  }
+  set_dont_use $::dont_use
+}
+
+proc read_timing {sdc} {
+  global platform
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  # The kit leaves M8 and M9 without resistance, which stops any drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc find_bank {lag} {
+  global sram_master
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $sram_master && [string first "gen_slice\[$lag\]." $name] == 0} {
+      return $inst
+    }
+  }
+  error "no $sram_master found for lag $lag"
+}
+
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
+
+# FLOORPLAN
+set lags 16
+set utilization 0.62
+set aspect 5.0
+set centre_column 44.0
+set sram_back_halo 1.0
+set sram_pin_halo 1.0
+set sram_top_halo 1.08
+set min_channel 11.0
+set tap_distance 30.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+
+# SCAN
+set scan_chains 16
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_pairs {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# PLACEMENT
+set place_density 0.70
+set region_top_band 12.0
+
+# POWER GRID
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+set strap_pitch_m8 21.6
+set strap_pitch_m9 21.6
+set strap_pitch_sram 4.32
