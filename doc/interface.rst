@@ -7,7 +7,8 @@ the conjugates of the previous ``LAGS - 1`` samples of its channel, sums them
 over range gates and shots in one SRAM bank per lag, and sends the sums of the
 last shot of an integration to the spectral estimator. This note gives what is
 seen at the ports and in the ring registers, fully enough to verify the block
-from. ``LAGS`` is 16 unless stated.
+from. ``LAGS`` is 15, chosen from the first synthesis (see ``runs/``), and
+``P = ceil(LAGS / 2)`` is the number of lag pairs.
 
 All numbers are two's complement. ``round`` is rounding to nearest with ties
 to even, and ``sat(v, n)`` clamps ``v`` to the signed ``n``-bit range.
@@ -278,17 +279,19 @@ used in the cycle that it is presented.
 Words of one gate end leave before any word of a later gate end, and gate ends
 leave in the order in which they occurred. The order of the words of one gate
 end is fixed by the design (pairs nearest the centre first, west half then
-east half, so 3, 2, 1, 0, 4, 5, 6, 7 at ``LAGS = 16``). A bench should check
+east half, so 3, 2, 1, 0, 4, 5, 6, 7 at ``LAGS = 15``, where pair 7 holds lag
+14 alone). A bench should check
 the set and the tags rather than rely on that order.
 
-The words pass through a buffer of 16 words. A word that finds the buffer full
+The words pass through a buffer of 8 words and a two-word output stage. A word
+that finds the buffer full
 is dropped and sets the overflow flag. Its bank entry is cleared all the same.
 The bank update never waits for the output.
 
 Ring register map
 -----------------
 
-The ring register has ``W = 48 + LAGS`` bits (64 at ``LAGS = 16``). On each
+The ring register has ``W = 48 + LAGS`` bits (63 at ``LAGS = 15``). On each
 rising ``ring_clk`` edge:
 
 .. list-table::
@@ -476,7 +479,7 @@ Requests that meet
      - takes effect at that channel's next shot start
    * - four channels end gates in consecutive cycles
      - all four updates complete, in order of gate end; the fourth starts
-       within ``3 * max(LAGS/2, 4) + 4`` cycles, before any channel can end
+       within ``3 * max(P, 4) + 4`` cycles, before any channel can end
        another gate
    * - last-shot update and a full output buffer
      - each word that finds the buffer full is dropped, ``overflow`` set;

@@ -1,6 +1,6 @@
 // Lag-domain correlation accumulator top level.
 module lca #(
-  parameter int LAGS = 16
+  parameter int LAGS = 15
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -155,7 +155,11 @@ module lca #(
   );
 
   // SLICES
-  // Only slice 0 tags the results, and the last slice drives its tap output to zero.
+  // The slice beside the centre tags the results, and the last slice drives its tap output to
+  // zero. A sum register takes the one a pair farther from the centre on its side.
+  localparam int PAIRS = (LAGS + 1) / 2;
+  localparam int CENTRE = 2 * (PAIRS / 2);  // first slice east of the centre
+
   logic [63:0]        tap [LAGS];
   logic [LAGS-1:0]    res_valid;
   logic [64*LAGS-1:0] res_data;
@@ -166,11 +170,20 @@ module lca #(
 
   for (genvar k = 0; k < LAGS; k++) begin : gen_slice
     logic [63:0] tap_in;
+    logic [63:0] chain_in;
 
     if (k == 0) begin : gen_first
       assign tap_in = '0;
     end else begin : gen_next
       assign tap_in = tap[k-1];
+    end
+
+    if (k < CENTRE && k >= 2) begin : gen_west
+      assign chain_in = res_data[64*(k-2) +: 64];
+    end else if (k >= CENTRE && k + 2 < LAGS) begin : gen_east
+      assign chain_in = res_data[64*(k+2) +: 64];
+    end else begin : gen_end
+      assign chain_in = '0;
     end
 
     lca_slice #(
@@ -194,6 +207,7 @@ module lca #(
       .upd_gate      (upd_gate),
       .upd_written   (upd_written),
       .upd_last      (upd_last),
+      .chain_in      (chain_in),
       .res_valid     (res_valid[k]),
       .res_data      (res_data[64*k +: 64]),
       .res_channel   (res_channel[k]),
@@ -213,8 +227,8 @@ module lca #(
     .rst         (rst_centre),
     .res_valid   (res_valid),
     .res_data    (res_data),
-    .res_channel (res_channel[0]),
-    .res_gate    (res_gate[0]),
+    .res_channel (res_channel[CENTRE]),
+    .res_gate    (res_gate[CENTRE]),
     .push        (push),
     .push_word   (push_word)
   );

@@ -1,135 +1,95 @@
-// Result chains that carry the lag sums of a gate end to the centre.
+// Centre of the result chains, which tags and pushes the word of the nearest pair each cycle.
 module lca_collect #(
   parameter int LAGS = 16
 ) (
-  input  logic              clk,
-  input  logic              rst,
+  input  logic               clk,
+  input  logic               rst,
 
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [LAGS-1:0]   res_valid,  // odd lags follow their even partner
+  input  logic [LAGS-1:0]    res_valid,  // only the centre slice's is used
+  input  logic [64*LAGS-1:0] res_data,   // only the two pairs beside the centre are used
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [64*LAGS-1:0] res_data,
-  input  logic [1:0]        res_channel,
-  input  logic [5:0]        res_gate,
+  input  logic [1:0]         res_channel,  // from the centre slice
+  input  logic [5:0]         res_gate,
 
-  output logic              push,
-  output logic [140:0]      push_word
+  output logic               push,
+  output logic [140:0]       push_word
 );
 
   localparam int PAIRS = (LAGS + 1) / 2;
   localparam int WEST = PAIRS / 2;  // pairs west of the centre
-  localparam int HEAD_WEST = WEST - 1;
-  localparam int HEAD_EAST = WEST;
+  localparam int CENTRE = 2 * WEST;  // first slice east of the centre
+  localparam logic [4:0] WEST_FIRST = 5'(2 * (WEST - 1));
+  localparam logic [4:0] EAST_FIRST = 5'(2 * WEST);
+  localparam logic [4:0] EAST_LAST = 5'(2 * (PAIRS - 1));
 
-  // PAIR WORDS
-  logic [127:0] pair_word [PAIRS];
-  logic [PAIRS-1:0] load;
+  // NEAREST PAIRS
+  logic [127:0] west_word;
+  logic [127:0] east_word;
 
-  for (genvar j = 0; j < PAIRS; j++) begin : gen_pair
-    assign load[j] = res_valid[2 * j];
+  assign west_word = res_data[64 * (CENTRE - 2) +: 128];
 
-    if (2 * j + 1 < LAGS) begin : gen_two
-      assign pair_word[j] = res_data[128 * j +: 128];
-    end else begin : gen_one
-      assign pair_word[j] = {64'h0, res_data[128 * j +: 64]};
-    end
+  if (CENTRE + 1 < LAGS) begin : gen_east_two
+    assign east_word = res_data[64 * CENTRE +: 128];
+  end else begin : gen_east_one
+    assign east_word = {64'h0, res_data[64 * CENTRE +: 64]};
   end
 
-  // CHAINS
-  logic [127:0]     word [PAIRS];
-  logic [PAIRS-1:0] full;
-  logic             east_move;
+  // WORD COUNT
+  // The chains load in the cycle of res_valid, and the first word goes out in
+  // that cycle. The lag steps down through the west pairs, then up through
+  // the east pairs.
+  logic       start;
+  logic       busy;      // more words of this gate end follow
+  logic       on_east;
+  logic [4:0] lag;
+  logic       final_word;
 
-  // The east chain waits while the west chain still has words.
-  assign east_move = !full[HEAD_WEST];
+  assign start = res_valid[CENTRE];
+  assign push = start || busy;
+  assign final_word = on_east && lag == EAST_LAST;
 
-  for (genvar j = 0; j < WEST; j++) begin : gen_west
-    logic         feed;
-    logic [127:0] behind;
-
-    if (j == 0) begin : gen_end
-      assign feed = 1'b0;
-      assign behind = '0;
-    end else begin : gen_hop
-      assign feed = full[j - 1];
-      assign behind = word[j - 1];
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        full[j] <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      on_east <= 1'b0;
+      lag <= WEST_FIRST;
+    end else if (push) begin
+      busy <= !final_word;
+      if (final_word) begin
+        on_east <= 1'b0;
+        lag <= WEST_FIRST;
+      end else if (on_east) begin
+        lag <= lag + 5'd2;
+      end else if (lag == '0) begin
+        on_east <= 1'b1;
+        lag <= EAST_FIRST;
       end else begin
-        full[j] <= load[j] || feed;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (load[j]) begin
-        word[j] <= pair_word[j];
-      end else if (feed) begin
-        word[j] <= behind;
-      end
-    end
-  end
-
-  for (genvar j = WEST; j < PAIRS; j++) begin : gen_east
-    logic         feed;
-    logic [127:0] behind;
-
-    if (j == PAIRS - 1) begin : gen_end
-      assign feed = 1'b0;
-      assign behind = '0;
-    end else begin : gen_hop
-      assign feed = full[j + 1];
-      assign behind = word[j + 1];
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        full[j] <= 1'b0;
-      end else if (load[j]) begin
-        full[j] <= 1'b1;
-      end else if (east_move) begin
-        full[j] <= feed;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (load[j]) begin
-        word[j] <= pair_word[j];
-      end else if (east_move && feed) begin
-        word[j] <= behind;
+        lag <= lag - 5'd2;
       end
     end
   end
 
   // TAGS
+  // The centre slice holds the address of its update only until the next
+  // update arrives, so the tag follows it between gate ends and holds while
+  // the words go out.
   logic [1:0] tag_channel;
   logic [5:0] tag_gate;
-  logic [4:0] west_lag;
-  logic [4:0] east_lag;
 
   always_ff @(posedge clk) begin
-    if (load[HEAD_EAST]) begin
+    if (!push || final_word) begin
       tag_channel <= res_channel;
       tag_gate <= res_gate;
-      west_lag <= 5'(2 * HEAD_WEST);
-      east_lag <= 5'(2 * HEAD_EAST);
-    end else if (full[HEAD_WEST]) begin
-      west_lag <= west_lag - 5'd2;
-    end else if (full[HEAD_EAST]) begin
-      east_lag <= east_lag + 5'd2;
     end
   end
 
-  // PUSH
-  assign push = full[HEAD_WEST] || full[HEAD_EAST];
+  assign push_word = {tag_channel, tag_gate, lag, on_east ? east_word : west_word};
 
-  always_comb begin
-    if (full[HEAD_WEST]) begin
-      push_word = {tag_channel, tag_gate, west_lag, word[HEAD_WEST]};
-    end else begin
-      push_word = {tag_channel, tag_gate, east_lag, word[HEAD_EAST]};
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst && busy) begin
+      chain_free: assert (!start);
     end
   end
 

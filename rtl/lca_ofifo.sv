@@ -15,7 +15,7 @@ module lca_ofifo (
 );
 
   localparam int WORD_WIDTH = 141;
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 8;
   localparam int ADDRESS_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 

@@ -369,10 +369,12 @@ module lca_seq #(
   end
 
   // UPDATE ISSUE
+  // The slices' sum registers carry the results of a last-shot update to the centre for the
+  // next LAST_GAP cycles, and every update writes them, so any update waits that long.
   logic [GAP_BITS-1:0] gap_any;
   logic [GAP_BITS-1:0] gap_last;
 
-  assign pop = fill != '0 && entry_wait[read_pointer] == '0 && gap_any >= GAP_BITS'(UPDATE_GAP) && (!entry_last[read_pointer] || gap_last >= GAP_BITS'(LAST_GAP));
+  assign pop = fill != '0 && entry_wait[read_pointer] == '0 && gap_any >= GAP_BITS'(UPDATE_GAP) && gap_last >= GAP_BITS'(LAST_GAP);
 
   always_ff @(posedge clk) begin
     if (rst) begin
