@@ -32,10 +32,10 @@ column names the bench run or flow step that covers each case.
        previous gate's eight words were still in them. Words were overwritten
        under wrong tags and ``overflow`` stayed clear.
      - serious
-     - A last-shot update starts only when both chains are empty, at least
-       ``max(LAGS/2, 4)`` cycles after the previous one. The specification
-       bounds the start of the fourth update below the time any channel
-       needs to end another gate.
+     - An update starts only when both chains are empty, at least
+       ``max(P, 4)`` cycles after the previous last-shot update. The
+       specification bounds the start of the fourth update below the time
+       any channel needs to end another gate.
      - bench run test=four_channels
    * - R3
      - The sample enable also froze the bank datapath and the result chains.
@@ -97,7 +97,7 @@ column names the bench run or flow step that covers each case.
        word undefined.
      - serious
      - The channel width is derived from the outline and must be at least
-       11 um. ``LAGS`` goes above 16 only if that check passes. At odd
+       11 um. ``LAGS`` goes up only if that check passes. At odd
        ``LAGS`` the last bank is unpaired and the high half of its word is
        zero.
      - floorplan check in the flow

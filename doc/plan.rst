@@ -2,23 +2,25 @@ Adour-LCA plan
 ==============
 
 Adour-LCA is the lag-domain correlation accumulator of a four-beam wind
-lidar. It is one flat ASAP7 block, top module ``lca``, with 16 SRAM banks of
-256 x 64 bits (``fakeram_256x64``). It takes interleaved complex samples of
-four channels at up to one per cycle of the 1.5 GHz core clock ``clk``,
-removes the outgoing-pulse phase of each shot, and forms for every lag ``k``
-from 0 to ``LAGS - 1`` the product of each sample with the conjugate of the
-sample ``k`` back in its channel. These products are summed over range gates
-in registers and over shots in one bank per lag. The sums of the last shot of
-an integration go to the spectral estimator. A register ring on its own
-100 MHz clock ``ring_clk`` sets the sequencer and reads the status.
+lidar. It is one flat ASAP7 block, top module ``lca``, with one SRAM bank of
+256 x 64 bits (``fakeram_256x64``) per lag. It takes interleaved complex
+samples of four channels at up to one per cycle of the 1.5 GHz core clock
+``clk``, removes the outgoing-pulse phase of each shot, and forms for every
+lag ``k`` from 0 to ``LAGS - 1`` the product of each sample with the
+conjugate of the sample ``k`` back in its channel. These products are summed
+over range gates in registers and over shots in one bank per lag. The sums of
+the last shot of an integration go to the spectral estimator. A register ring
+on its own 100 MHz clock ``ring_clk`` sets the sequencer and reads the status.
 
-``LAGS`` is 16, and 8 to 18 (odd included) are accepted. We write
-``P = ceil(LAGS / 2)`` for the number of lag pairs. What is seen at the ports
-and in the ring registers, including the outcome wherever two requests meet,
-is specified in ``doc/interface.rst`` and is not repeated here.
+``LAGS`` is 15, set from the trial synthesis of run 03 (see Sizing). The RTL
+takes 8 to 18, odd included. We write ``P = ceil(LAGS / 2)`` for the number
+of lag pairs, 8 at ``LAGS = 15``. What is seen at the ports and in the ring
+registers, including the outcome wherever two requests meet, is specified in
+``doc/interface.rst`` and is not repeated here.
 
-Figures marked (est.) come from the planning estimate. The first synthesis
-replaces them, and the flow records the figures it measured in ``runs/``.
+Figures marked (est.) are planning estimates that no run has measured yet.
+Every other figure is either derived in the text or names the record in
+``runs/`` that measured it. Run 04 is the first route at ``LAGS = 15``.
 
 Number formats
 --------------
@@ -54,31 +56,67 @@ rounded figure for the same rate, so the workload run is held to 1,394 MS/s.
 Units
 -----
 
-================================  =====  ============  =============================================================
-unit                              count  flops (est.)  function
-================================  =====  ============  =============================================================
-``lca_input``                     1      450           port registers, pending and active phasors, conjugate
-                                                       multiply, shift, round, saturate, broadcast registers
-``lca_seq``                       1      520           counters, sample flags, config decode, written bits,
-                                                       gate-end queue, update start, core sticky flags
-``lca_slice``                     LAGS   730 each      bundle capture, taps, complex product, 4 accumulators,
-                                                       4 pending sums, bank update datapath, result register
-``lca_sram``                      LAGS   macro         ``fakeram_256x64`` behind a clock gate enabled by its access
-``lca_collect``, ``lca_ofifo``    1      2,600         result chains, tagging, 16-word buffer, output stage
-``lca_ring``                      1      350           ring register, config FIFO, status copy, crossing control
-wrappers                                               ``lca_icg``, ``lca_sync``, ``lca_rst_sync``,
-                                                       ``lca_pulse_sync``, ``lca_toggle_sync``, ``lca_gray_fifo``
-================================  =====  ============  =============================================================
+Flops are counted from the register records of the run 04 synthesis.
 
-The total is about 15,600 flops (est.). The scan chains hold at most
-16 x 1,000 = 16,000. If synthesis gives more than 15,600, the output buffer
-drops to 8 words (about 1,100 flops less) before ``LAGS`` goes down.
+================================  =====  ==============  ========================================================
+unit                              count  flops (run 04)  function
+================================  =====  ==============  ========================================================
+``lca_input``                     1      615             port registers, pending and active phasors, Booth
+                                                         conjugate multiply, shift, round, saturate, broadcast
+                                                         registers
+``lca_seq``                       1      572             settings, channel counters, sample flags, written bits,
+                                                         gate-end queue, update issue, core sticky flags
+``lca_slice``                     LAGS   12,558 in all   bundle capture, taps, complex product, 4 accumulators,
+                                                         4 pending sums, bank update datapath, sum register
+``lca_sram``                      LAGS   macro           ``fakeram_256x64`` behind a clock gate enabled by its
+                                                         access
+``lca_collect``                   1      15              tags, word count, centre mux of the result chains
+``lca_ofifo``                     1      1,427           8-word buffer, two-entry output stage
+``lca_ring``                      1      459             ring register, config FIFO, status handshake, crossing
+                                                         hold and clear
+top                               1      19              core reset synchronizer and the two reset stages
+wrappers                                                 ``lca_icg``, ``lca_sync``, ``lca_rst_sync``,
+                                                         ``lca_pulse_sync``, ``lca_toggle_sync``,
+                                                         ``lca_gray_fifo``
+================================  =====  ==============  ========================================================
 
-Synthesis keeps every register as written. The ``LAGS`` copies of the S0
-capture registers and of the enable have equal inputs and would otherwise be
-merged into one set, which would put the long hop after S0 and give one flop
-the whole block as load. The flop-count check after synthesis requires
-``LAGS`` copies of each.
+The total is 15,665 flops, the same as the ``LAGS = 15`` trial of run 03.
+The slices differ by position. Slice 0 builds only the I part (496 flops).
+Slices 2 to 7 have a 2-bit drain counter and slices 8 to 13 a 3-bit one (866
+and 867 flops). Slice 1 sits at the west end of its chain and has none (864),
+and slice 14, the last, has neither a counter nor tap registers (800). The
+slices came out at about 866 flops where we had estimated 730.
+
+Synthesis keeps every register as written, and the run 04 records list all
+15,665 as kept. The ``LAGS`` copies of the S0 capture registers and of the
+enable have equal inputs and would otherwise be merged into one set, which
+would put the long hop after S0 and give one flop the whole block as load.
+The layout check at the floorplan and after placement requires each slice's
+own S0 registers and at most 16,000 flops.
+
+Sizing
+------
+
+The plan was made at ``LAGS = 16`` with a 16-word output buffer. Run 01 held
+20,098 flops, because the result words were stored twice, and run 02 moved
+the result chain into the slices' sum registers. The trial synthesis of run
+03 then sized the block against two limits. The scan chains hold at most
+16 x 1,000 = 16,000 flops, and the floorplan was planned for about 82,000
+placed cells.
+
+At ``LAGS = 16`` the block needs 16,539 flops even with the 8-word buffer,
+which the plan had named as the first step above 15,600 flops. At
+``LAGS = 15`` with the 8-word buffer it needs 15,665, which leaves 335 for the
+chains, and its 70,673 synthesized cells were expected to grow to about 75,000
+placed cells, the most that the flop budget allows. ``LAGS = 14`` would keep
+the 16-word buffer at 15,916 flops but give fewer cells and less margin. We
+set ``LAGS = 15`` with the 8-word buffer.
+
+An odd ``LAGS`` leaves the last bank without a partner. At ``LAGS = 15`` there
+are ``P = 8`` pairs. Pair 7 holds lag 14 alone, and the high half of its
+output word is zero. The west side takes ``floor(P / 2) = 4`` pairs (lags 0
+to 7), and the east side takes pairs 4 to 6 and the lone bank 14. The ring
+register is ``W = 48 + LAGS = 63`` bits wide.
 
 Sample pipeline
 ---------------
@@ -87,48 +125,77 @@ Sample pipeline
 stage  unit           work
 =====  =============  ==========================================================
 I0     ``lca_input``  capture ``in_*`` and ``ph_*``. A phasor goes to its
-                      channel's pending register.
-I1     ``lca_input``  select the active phasor of the sample's channel. A shot
+                      channel's pending register on the next edge.
+I1     ``lca_input``  radix-4 Booth digits of the sample's I and Q, six each.
+                      Select the active phasor of the sample's channel. A shot
                       start copies pending to active, and the sample already
                       uses the new phasor, the one captured with it included.
-I2-I3  ``lca_input``  four 12 x 12 products and their sums, 25 bits
-I4     ``lca_input``  arithmetic shift by ``shift``, round half to even
-I5     ``lca_input``  saturate to 8 bits into ``bc_sample``, register ``bc_adv``,
-                      ``bc_channel`` and the flags from ``lca_seq``
-S0     ``lca_slice``  capture the broadcast bundle, one copy per slice
-S1     ``lca_slice``  select the channel's tap as operand, shift the tap chain
-S2-S3  ``lca_slice``  exact complex product, 17 bits
-S4     ``lca_slice``  accumulate into ``acc[c]``, at a gate end move the sum to
-                      ``pending[c]``
+I2     ``lca_input``  per output, twelve Booth rows and a row of sign
+                      corrections, reduced to four rows by three levels of
+                      carry-save adders
+I3     ``lca_input``  two more carry-save levels and the carry-propagate add,
+                      ``y`` of 25 bits
+I4     ``lca_input``  arithmetic shift by ``shift``, round half to even, clip
+                      to 9 bits with the round bit held beside
+I5     ``lca_input``  add the round bit and saturate to 8 bits into
+                      ``bc_sample``, register ``bc_adv``, ``bc_channel`` and
+                      the flags from ``lca_seq``
+S0     ``lca_slice``  capture the broadcast bundle, one copy per slice, with no
+                      reset and no enable
+S1     ``lca_slice``  select the channel's tap as operand and shift it into the
+                      tap chain. Register the sample and the operand for a
+                      sample in a gate.
+S2     ``lca_slice``  partial products 8 x 4. The two 8 x 8 products of each
+                      part are split by the tap's nibbles into four 12-bit
+                      rows.
+S3     ``lca_slice``  sum the rows to the 17-bit product of each part
+S4     ``lca_slice``  add the low 12 bits into ``acc[c]``, and at a gate end
+                      into ``pending[c]``. Hold the carry and the top 5
+                      product bits.
+S5     ``lca_slice``  add the high 12 bits and the carry in the same way
 =====  =============  ==========================================================
 
-``lca_seq`` takes valid, channel and shot start from I0 and has its flags
-ready for I5. ``bc_adv`` is high for a valid sample while the sequencer is
-enabled. The broadcast registers sit at the centre and reach the S0 registers
-of every slice in one cycle, about 210 um to the far slice, with no timing
-exception. Each slice's copy of ``bc_adv`` qualifies the taps and the
-accumulators and travels down S0 to S4 as a valid bit. The pipeline never
-stalls, so all lags advance together on the same edge.
+The broadcast registers are loaded 5 cycles after the port edge that takes
+the sample. ``lca_seq`` takes valid, channel and shot start from I0 and has
+its flags ready for I5. The ``shift`` setting is delayed three cycles so that
+it meets the samples at I4 in the order the sequencer took them.
+``bc_adv`` is high for a valid sample while the sequencer is enabled. The
+broadcast registers sit at the centre and reach the S0 registers of every
+slice in one cycle, with no timing exception. The far slices lie about 200 um
+to the east and 220 um to the west of the column's middle at 219.0 um.
+
+Each slice's copy of ``bc_adv`` moves the taps. Only samples in a gate enter
+the product pipeline, since a product outside a gate is never summed, and
+their valid bit travels with them from S1 to S5. The pipeline never stalls,
+so all lags advance together on the same edge.
 
 Slice ``k`` holds ``tap[c] = z_c[n-k]`` for each channel and takes slice
 ``k - 1``'s tap of the same channel, so only the new sample is broadcast and
-taps move one slice per sample of their channel. A shot start makes the tap
-operand zero and clears the channel's taps in slices 1 and up. The last
-slice builds no tap register. The hop from lag 7 to lag 8 crosses the centre
-column and is the longest tap path. Products are formed for every valid
+taps move one slice per sample of their channel. Slice 0 multiplies the
+sample by itself and uses its sample register as the tap. A shot start makes
+the tap operand zero and clears the channel's taps in slices 1 and up. The
+last slice builds no tap register. The hop from lag 7 to lag 8 crosses the
+centre column and is the longest tap path. The taps move for every valid
 sample of an enabled channel, in a gate or not, so the first samples of a
-gate see correct taps. Clock gates in a slice take their enable only from
-the slice's own registers.
+gate see correct taps. Lag 0 is the sample power, whose Q part is always
+zero, so slice 0 builds the I part alone and writes Q as zero to its bank.
+
+The 24-bit gate sums are added in two 12-bit halves on S4 and S5. A half
+only ever adds to itself, so the carry out of the low half can wait a cycle.
+The first sample of a gate selects no running sum, which restarts it. The
+high half of a gate sum stands in ``pending[c]`` 6 cycles after its last
+sample was broadcast. The only clock gate in a slice is the bank's, and its
+enable is the slice's own access register.
 
 Sequencer
 ---------
 
-``lca_seq`` keeps per channel a started bit (a shot start has been seen since
-the last enable or clear), a 14-bit sample index (up to
-``O + G * L - 1 = 12,286``), a position within the gate, a gate index and a
-12-bit shot index. A shot's sample ``O`` opens gate 0, and every ``L``
-samples end a gate. After gate ``G - 1`` the channel is in no gate until its
-next shot start.
+``lca_seq`` keeps per channel a phase (idle, offset, gate or done), a 12-bit
+count of the offset samples still to come or of the gate's samples still to
+follow, a 6-bit gate index and a 12-bit count of the shots left. A channel is
+idle from enable or clear until its next shot start. A shot's sample ``O``
+opens gate 0, and every ``L`` samples end a gate. After gate ``G - 1`` the
+channel is done and in no gate until its next shot start.
 
 - The first shot start after enable or clear begins shot 0. The shot start
   after shot ``S - 1`` begins shot 0 of the next integration. With
@@ -153,62 +220,84 @@ clear leaves the flag set.
 Bank update and written bits
 ----------------------------
 
-At a gate end ``lca_seq`` forms a queue entry ``{gate, written, last}`` for
-the channel. The written bit of ``{channel, gate}`` is read into the entry and
+At a gate end ``lca_seq`` forms a queue entry ``{channel, gate, written,
+last}``. The written bit of ``{channel, gate}`` is read into the entry and
 set in the same cycle, in sample order. A later shot start that clears the
-channel's bits therefore cannot change an entry that is already queued. There
-is one entry per channel, and a list of channel numbers keeps the entries in
-order of gate end. Every bank updates in lockstep from the same command.
+channel's bits therefore cannot change an entry that is already queued. The
+queue holds four entries in order of gate end, and each entry waits 7 cycles
+from its push, so that its update leaves no earlier than 6 cycles after the
+gate's last sample was broadcast. Every bank updates in lockstep from the
+same command.
 
 Rules for ``upd_valid``:
 
-- no earlier than 6 cycles after the gate's ``bc_gate_last``, so that
-  ``pending[c]`` holds the gate sum;
+- no earlier than 6 cycles after the gate's ``bc_gate_last``, when
+  ``pending[c]`` holds the whole gate sum, which the slice takes two cycles
+  later;
 - at least 4 cycles after the previous update, since each update makes one
   read and one write of a single-port bank;
-- at least ``max(P, 4)`` cycles after the previous last-shot update, so that
-  both result chains are empty before they are loaded again.
+- at least ``max(P, 4)`` cycles after the previous last-shot update, whatever
+  its own kind, because every update loads the sum registers that carry the
+  last-shot words to the centre for ``P`` cycles.
 
-With four channels ending gates in consecutive cycles, the fourth update
-starts within ``3 * max(LAGS/2, 4) + 4`` cycles, 28 at ``LAGS = 16`` and 31
-at 18. A channel needs at least 32 cycles to end its next gate, so one queue
-entry and one ``pending[c]`` per channel are enough.
+Four channels may end gates in consecutive cycles on a last shot. Counted
+from the earliest start of the first update, the fourth starts within
+``3 * max(P, 4) + 4`` cycles, 4 for an update already under way and
+``max(P, 4)`` behind each of the three before it. That is 28 cycles at
+``LAGS = 15`` and 31 at 18. A channel needs at least 32 cycles to end its
+next gate, so one queue entry and one ``pending[c]`` per channel are enough.
 
-In each slice the update runs through four steps: read, register, add and
-saturate, write.
+In each slice the update runs as follows, counted from the edge ``u`` that
+loads ``upd_valid`` at the centre.
 
-================  ==========================================================
-step              work
-================  ==========================================================
-read              the slice registers the command from the centre and reads
-                  entry ``channel * 64 + gate``
-register          the read data is registered, and masked to zero when
-                  ``written`` is 0
-add and saturate  ``old + pending[c]`` with 32-bit signed saturation on I and
-                  Q, and a ``sat_event`` pulse on a clamp
-write             the sum is written back, or zero on a last-shot update,
-                  which also sends the sum to the collector with ``res_valid``
-================  ==========================================================
+=======  ===================================================================
+edge     work
+=======  ===================================================================
+u + 1    the slice registers the command: access, address
+         ``channel * 64 + gate``, and the written and last bits
+u + 2    the bank reads the entry, and the channel's ``pending[c]`` is
+         registered beside it
+u + 3    the read word is registered
+u + 4    the sum register takes ``old + pending[c]`` with 32-bit signed
+         saturation on I and Q, where ``old`` is zero for an unwritten entry.
+         A clamp pulses ``sat_event``. The write command is registered.
+u + 5    the bank writes the sum register, or zero on a last-shot update
+=======  ===================================================================
 
-The latency from command to ``res_valid`` is a fixed constant, the same in
-every slice. The write must land within 4 cycles of its read so that the next
-update's read sees it, and no forwarding is then needed. Stored words from
-power-up or an earlier integration are never used, so no clearing pass runs
-after reset. The simulation model of the macro is a plain RAM, because the
-kit's behavioural model ORs a write into the old word.
+On a last-shot update ``res_valid`` is high in the cycle after ``u + 4``, 4
+cycles after ``upd_valid``, the same in every slice. The write lands three
+cycles after its read, and the next update reads at ``u + 6`` at the
+earliest, so no forwarding is needed. Stored words from power-up or an
+earlier integration are never used, so no clearing pass runs after reset.
+The simulation model of the macro is a plain RAM, because the kit's
+behavioural model ORs a write into the old word.
 
 Output
 ------
 
-The result registers of the lag pairs form a shift chain toward the centre on
-each side. The centre pushes one 141-bit word per cycle (128 data bits,
-channel, gate and even lag) into the buffer, west chain first and then east,
-nearest the centre first in each. At ``LAGS = 16`` the pairs leave in the
-order 3, 2, 1, 0, 4, 5, 6, 7. At odd ``LAGS`` the last bank has no partner
-and its word carries zero in the high half. The chains are empty again
-``max(P, 4)`` cycles after a load.
+Each slice's sum register is both the bank's write data and its stage of the
+result chain. A last-shot update writes zero to the bank through a select at
+the macro's data pins, so the register keeps the sum for the chain. The chain
+hops between neighbouring pairs. A slice takes the sum register at the same
+place one pair farther from the centre, slice ``k`` from ``k - 2`` on the
+west and from ``k + 2`` on the east, one pair width (49.2 um) per hop. Only
+the two pairs beside the centre column, slices 6 and 7 and slices 8 and 9,
+reach ``lca_collect``, whose centre mux takes the west or the east word.
 
-``lca_ofifo`` is a 16-word look-ahead first-word-fall-through buffer followed
+All sum registers load on the same edge. The centre pushes one 141-bit word
+per cycle (128 data bits, channel, gate and even lag) into the buffer, the
+first in the cycle of ``res_valid``. The west words come first, and the west
+pairs move one pair toward the centre in each of the next 3 cycles. The east
+pairs then move in the same way once the west words are out. Each slice
+counts its own window from the load, so no control runs along the chain. At
+``LAGS = 15`` the pairs leave in the order 3, 2, 1, 0, 4, 5, 6, 7, and the
+chains are empty ``P`` cycles after the load. Pair 7 holds lag 14 alone. As
+its word moves in, slice 13 takes zero from beyond the east end, so the high
+half of that word is zero. ``lca_collect`` keeps the channel and gate of the
+centre slice's update while the words go out and counts the lag down through
+the west pairs and up through the east pairs.
+
+``lca_ofifo`` is an 8-word look-ahead first-word-fall-through buffer followed
 by a two-entry output stage. A word that finds the buffer full is dropped and
 pulses ``overflow``, and the bank update never waits. ``out_ready`` goes
 straight to the valid and select flops of the output stage, and the buffer
@@ -217,53 +306,64 @@ pops on a registered copy, so the stage holds the one word already in flight.
 
 A gate spans at least 32 samples and the block takes at most one sample per
 cycle, so on average a gate end comes at most every 32 cycles and brings
-``P`` words. At ``LAGS = 16`` that is a quarter of the port rate, and the
+``P`` words. At ``LAGS = 15`` that is a quarter of the port rate, and the
 buffer fills only when ``out_ready`` stays low for long.
 
 Ring and crossings
 ------------------
 
-The ring register (``W = 48 + LAGS`` bits, map in the specification) sits by
-the west edge. ``ring_out`` is driven from ``reg[0]`` about 420 um to the east
-pin, with 6 ns of the ring period, and is held low while the ring is in reset.
+The ring register (``W = 48 + LAGS`` bits, 63 at ``LAGS = 15``, map in the
+specification) sits by the west edge. ``ring_out`` is driven from ``reg[0]``
+about 420 um to the east pin, with 6 ns of the ring period, and is held low
+while the ring is in reset.
 
 ==============  ============  ===================================================================
 crossing        direction     structure
 ==============  ============  ===================================================================
 config word     ring to core  Gray-pointer FIFO of 4 words. Address ``$clog2(depth)`` = 2 bits,
                               Gray pointers one bit wider (3 bits), count ``$clog2(depth + 1)``
-                              = 3 bits. A word holds the config field and the clear mask of
-                              the core's ``LAGS + 3`` flags.
-status          core to ring  toggle handshake. The core snapshots its flags and toggles a
-                              request. The ring loads its copy and toggles an acknowledge,
-                              after which the core takes the next snapshot.
-resets          both          ``lca_rst_sync`` in each domain, a copy of each reset in the
-                              other through ``lca_sync``, and the hold/clear handshake below
+                              = 3 bits. A word holds ``W - 1`` = 62 bits, the config field and
+                              the clear mask of the core's ``LAGS + 3`` = 18 flags.
+status          core to ring  toggle handshake. The core loads its flags into a hold register
+                              and toggles a request. The ring loads its copy from the hold
+                              register and returns the toggle it took as acknowledge, after
+                              which the core takes the next snapshot.
+resets          both          ``lca_rst_sync`` in each domain, copies of each reset in both
+                              domains through ``lca_sync``, and the hold and clear below
 ==============  ============  ===================================================================
 
-The Gray pointers, the status data and the handshake levels are bounded by
-``set_max_delay -ignore_clock_latency`` of 667 ps with ``set_false_path
--hold``. The bound is the shorter period, so the bits of one value never
-arrive in a different order than they left.
+The top bit of the clear mask clears ``update_lost``, which lives in the ring
+domain, so it does not cross and the FIFO carries ``W - 1`` bits. The Gray
+pointers, the FIFO words, the status data and the synchronizer inputs are
+bounded by ``set_max_delay -ignore_clock_latency`` of 667 ps with
+``set_false_path -hold``. The bound is the shorter period, so the bits of one
+value never arrive in a different order than they left.
 
 The copy of a reset in the other domain passes through ``lca_sync`` flops
 without an asynchronous clear, so both of its edges act on a clock edge of
-the running domain and every bit of that domain's end changes together. The
-crossing is then stopped and cleared by a hold/clear handshake.
+the running domain and every bit of that domain's end changes together.
+Each side then derives two flags from the resets as it sees them.
 
-- A domain in reset stops using the crossing and raises its request. Its
-  pointers and toggles keep their values for now.
-- The other domain sees the request, stops pushing, popping and
-  handshaking, clears its own pointers and toggles, and raises its
-  acknowledge.
-- On the acknowledge, the domain in reset clears its own pointers and
-  toggles. Both ends now stand at empty.
-- The request falls once its domain is out of reset and has cleared its end,
-  at least one edge after the clear. The acknowledge then falls, and each
-  side resumes when it sees the other's level low.
+==============  ========================================  ========================================
+flag            ring side                                 core side
+==============  ========================================  ========================================
+stopped         its own reset, or the copy of the core    its own reset, or the copy of the ring
+                reset                                     reset
+other stopped   the copy of the core reset, or the echo   the copy of the ring reset, or the echo
+                of the ring reset from the core           of the core reset from the ring
+==============  ========================================  ========================================
 
-So each side clears its pointers only after the other has stopped using the
-crossing. While the crossing is held the ring rejects every update and sets
+An echo is the copy of a reset that the other side has taken, synchronized
+back, so it shows that the other side has seen the reset and stopped. Each
+echo starts from a synchronizer output, which keeps every crossing signal a
+single flop at its source. A side pushes, pops and handshakes only while
+both its flags are low. It clears its pointers, toggles and status hold only
+while both are high, that is once it has stopped and knows that the other
+side has stopped too. In between it holds. On release each side runs again
+once both its flags have fallen, so the side whose reset it was resumes
+last, after its echo has fallen.
+
+While the ring side does not run it rejects every update and sets
 ``update_lost``. That flag lives in the ring domain and only a ring reset or
 its own mask bit clears it, so an update refused just after a core reset is
 always reported.
@@ -273,8 +373,13 @@ Resets
 
 Both resets assert asynchronously and are released by ``lca_rst_sync``. Other
 flops use the synchronized reset as synchronous data, since the kit's scan
-flops have no reset pin. The core reset reaches the units through a register
-pipeline of equal depth for every slice, so all slices leave reset together.
+flops have no reset pin. The core reset reaches the units through two
+register stages after the synchronizer, the second with one copy per slice
+and one for the centre, so all slices leave reset on the same edge. With
+``e0`` the first ``clk`` edge that samples ``rst_n`` high, the synchronizer
+releases after ``e0 + 1`` and the copies after ``e0 + 3``, so the port
+registers take their first transfer at ``e0 + 4``. ``out_valid`` and the
+crossing logic in ``lca_ring`` take the synchronizer output directly.
 
 ========  ===========================================  ===========================================
 item      core reset alone                             ring reset alone
@@ -291,14 +396,15 @@ crossing  held, then cleared at both ends              held, then cleared at bot
 ========  ===========================================  ===========================================
 
 Each reset is held low for at least 4 ring periods (40 ns) with both clocks
-running. The domain in reset must see the acknowledge while it is still in
-reset, so that the crossing is clean when it leaves. The round trip is two
-ring-clock synchronizer stages, which take up to 20 ns because the first
-ring edge can be 10 ns away, one ring edge for the acknowledge register, and
-two core stages (1.3 ns). That is about 31 ns, and 40 ns leaves a period's
-margin for a synchronizer that resolves one edge late. Forty nanoseconds are
-also 60 core cycles, far more than the core's reset pipeline needs. The
-specification gives the first accepted transfer after each reset.
+running. The side in reset must see the other side stopped while it is still
+in reset, so that the crossing is clean when it leaves. For a ring reset the
+copy takes two core stages to the core, up to about 1.3 ns, and the echo two
+ring stages back, up to 20 ns because the first ring edge can be 10 ns away.
+A core reset takes the same two legs in the other order. That is about
+21 ns, and 40 ns leave room for a synchronizer that resolves one edge late
+(31 ns). Forty nanoseconds are also 60 core cycles, far more than the core's
+reset stages need. The specification gives the first accepted transfer after
+each reset.
 
 Modes and scan
 --------------
@@ -311,60 +417,86 @@ shift     10 ns    10 ns, same source, in phase     1        1          both clo
 ========  =======  ===============================  =======  =========  ==========================
 
 The scan ports stand in the RTL with ``scan_out`` tied low, so that RTL,
-netlist and LEF agree. The flops become scan flops after the floorplan, and
-the chains are stitched by location after the first global placement, 16
-chains of at most 1,000 flops each. Where a chain passes from one clock
-domain to the other it does so through a lockup latch (``DLLx1``), because
-the two trees have very different insertion delays. In ``test_mode`` the
-clock gates are open, including those of the banks, and the reset
-synchronizers pass their input straight through. ``scan_en`` gets its own
-buffer tree.
+netlist and LEF agree. The floorplan script swaps each flop for the scan flop
+of its size and threshold, 15,661 in run 04. The four flops of the two reset
+synchronizers have an asynchronous reset and stay as they are. The chains
+are stitched by location after global placement, 16 chains of up to
+``ceil(15,661 / 16)`` = 979 flops (chain 15 has 976). Each chain takes a band
+of the core from south to north, runs east through the lower half of its
+band and back west through the upper half, and so starts and ends by its
+ports on the west edge.
+
+Chain 0 starts with the 352 flops on ``ring_clk`` and passes to the core's
+flops through a lockup latch (``DLLx1``) on ``ring_clk``, because the two
+trees have very different insertion delays. It is the one place where a
+chain crosses between domains. No chain ends on a synchronizer's first
+stage, which would then drive a port, so the nearest flop of another kind
+moves to the end of the chain. In ``test_mode`` the clock gates are open,
+including those of the banks, and the reset synchronizers pass their input
+straight through. ``scan_en`` is buffered by the placement repair.
 
 Floorplan
 ---------
 
-The outline is 5:1 at 62% starting utilization, taken as (standard cells of
-the scan netlist + macros) / core area. It is fixed at RTL freeze.
+The outline is 5:1 at 62% utilization at the floorplan, taken as (standard
+cells of the scan netlist + macros) / core area, with each flop counted at
+the size of its scan twin. The floorplan script sizes the outline from the
+netlist. The figures below are those of run 04.
 
-======================================  =============================
-item                                    value
-======================================  =============================
-standard cells (est.)                   about 11,000 um2
-SRAM, 16 x 16.72 x 42 um                11,236 um2
-core area (est.), 22,236 / 0.62         about 35,860 um2
-height (est.), sqrt(35,860 / 5)         84.7 um, taken as 315 rows of
-                                        0.27 um (85.05 um)
-width (est.), 35,860 / 85.05            about 422 um
-======================================  =============================
+=========================================  ====================================
+item                                       value
+=========================================  ====================================
+standard cells at scan-flop size           11,418.6 um2
+SRAM, 15 x 16.72 x 42 um                   10,533.6 um2
+core area, 21,952.2 / 0.62                 35,407 um2
+height, sqrt(35,407 / 5) = 84.15 um        312 rows of 0.27 um, 84.24 um
+width, 35,407 / 84.24                      7,783 sites of 0.054 um, 420.28 um
+utilization                                62.0% at the floorplan, 63.3% placed
+=========================================  ====================================
 
-The SRAM row lies along the south edge, lags 0 to ``LAGS - 1`` from west to
-east, so the tap chain is a row of short hops. Pairs 0 to 3 lie west of the
-centre and 4 to 7 east. In pair ``{2j, 2j+1}`` bank 2j is mirrored with its
-pins east and bank 2j+1 keeps its pins west, so both face a shared channel.
-The channel holds both update datapaths, the pair's result registers and
-about five hold buffers for each of the 74 inputs of each bank.
+The SRAM row lies along the south edge, lags 0 to 14 from west to east, so
+the tap chain is a row of short hops. Pairs 0 to 3 lie west of the centre
+column, and pairs 4 to 6 and bank 14 east of it. In pair ``{2j, 2j+1}`` bank
+2j is mirrored with its pins east and bank 2j+1 keeps its pins west, so both
+face a shared channel. Bank 14 has no partner. It stands unmirrored at the
+east end with its channel on its west side, so its pins face the channel
+too. The channel holds both update datapaths and the pair's sum registers.
+The banks' inputs come straight from these registers and meet hold without
+buffers, since the banks are clocked a little ahead (see Clock tree).
 
-The channel width follows from the outline:
-(core width - 44 um centre column - 16 x 16.72 um - halos) / 8. At 422 um
-this leaves 110.5 um, 13.8 um per channel before halos and about 13 um after
-(est.). The floorplan script computes it from the placed outline and fails
-below 11 um. At ``LAGS = 18`` the outline grows to about 447 um and the
-channel to about 11.3 um before halos, so ``LAGS`` goes above 16 only if the
-check passes. Rows shorter than 14 um beside a macro were seen to get no
-well taps from the stock tap insertion. The channel rows are about 13 um
-long, so the floorplan script places and checks the taps in each channel
-itself.
+The channel width follows from the outline as
+(core width - 44 um centre column - ``LAGS`` x (16.72 um bank + 1.0 um back
+halo)) / ``P``, floored to the 0.054 um site. At 420.28 um this gives
+(420.28 - 44 - 265.8) / 8 = 13.81 um, taken as 13.77 um. The rounding goes
+to the centre column, which is 44.32 um wide. Each bank keeps a 1.0 um halo
+on its pin side, so 11.77 um of the channel take cells. The floorplan script
+stops below 11 um. In run 04 ``LAGS = 17`` gave 11.23 um and passed,
+``LAGS = 18`` gave 10.58 um and stopped, and ``LAGS = 8`` gave 32.78 um.
 
-The band north of the SRAM row is about 40 um high (85 um less the 42 um
-bank and its halo). It holds each slice's capture, taps, multiply and
-accumulate logic above its own bank, and the broadcast runs east and west
-through it. Placement is guided by one region per pair column. The SRAMs are
-placed by the script from the pair arithmetic and found by query.
+The tap cell also serves as end cap, so every row segment has a tap at both
+ends. Each of the 160 rows of a channel below the top halo has a tap at each
+end in run 04, with 4,342 taps in all, and the short channel rows need no
+taps of their own. The gaps between neighbouring pairs' back halos are
+blocked up to the top halo, so that no slivers of rows are left between the
+banks.
 
-A centre column about 44 um wide holds no SRAM. ``lca_input`` and ``lca_seq``
-sit at its north end by the input pins, ``lca_ofifo`` and the centre of
-``lca_collect`` at its south end by the 143 output pins, which lie about
-0.3 um apart. ``lca_ring`` sits by the west edge.
+The band north of the SRAM row is 41.16 um high (84.24 um less the 42 um
+bank and its 1.08 um top halo). It holds each slice's capture, taps,
+multiply and accumulate logic above its own bank, and the broadcast runs
+east and west through it. Placement is guided by one region per pair, made
+of the column above the pair's banks, from the top halo to 12 um below the
+north edge, and the channel between them. For bank 14 the channel part lies
+west of it. The 12 um band along the north edge stays outside the regions for
+the broadcast's buffers and the ring's logic. The regions are removed before
+repair, so that the buffers it adds are not pushed out of the columns. The
+script counts the banks in the netlist for ``LAGS``, places them from the
+pair arithmetic and finds them by query.
+
+The centre column holds no SRAM and runs from 196.84 to 241.16 um. Its middle
+at 219.0 um lies 8.86 um east of the die's middle, half a bank with its back
+halo, since the east side has one bank less. ``lca_input`` and ``lca_seq``
+sit at its north end by the input pins, ``lca_ofifo`` and ``lca_collect`` at
+its south end by the 143 output pins. ``lca_ring`` sits by the west edge.
 
 ===============  =====  ===================================================================
 edge             pins   ports
@@ -376,16 +508,50 @@ west             41     ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring
 east             1      ``ring_out``
 ===============  =====  ===================================================================
 
+The north and south pins lie within 21 um of the column's middle, from 198.0
+to 240.0 um. The west and east pins lie above the SRAM row, from 44.08 to
+83.24 um. The M5 supply straps reach the north and south edges, and a pin
+beside a strap end breaks the spacing rules, as the first route of run 04
+showed with 33 router violations. The pin placer therefore keeps 0.7 um of
+every 5.4 um strap pitch free, which leaves about 36.6 um of the 42 um span,
+so the 143 south pins lie about 0.26 um apart.
+
 Clock tree
 ----------
 
-``clk`` enters at the west. A buffered trunk of about 210 um carries it to a
-root buffer at the centre of the block, below which the tree builder balances
-both halves. The port registers at the centre then lie near the mean arrival.
-The trunk's insertion delay helps the input ports and counts against the
-output ports, and both are checked in placed timing. The bank clock pins,
-behind their ``lca_icg`` gates, join the register tree after it is built.
-``ring_clk`` has a small tree by the west edge.
+``clk`` enters at the west. A trunk of BUFx12f buffers along the pin's row
+carries it to a BUFx16f root in the middle of the centre column, and the
+tree builder balances the registers below the root. The trunk takes one
+buffer for every 56 um or less, which gave four buffers 54.7 um apart and a
+root at (219.0, 42.1) um in run 04. Its nets are routed at twice the width
+and spacing. The port registers at the centre then lie near the mean
+arrival. The trunk's insertion delay helps the input ports and counts
+against the output ports, and the port budgets are counted from the mean
+arrival of the built tree.
+
+Each bank's clock gate is taken off the clock before the tree is built,
+resized from ICGx1 to ICGx8DC and placed beside its bank's clock pin, just
+outside the pin halo. Once the register tree stands, each gate joins the
+nearest net three levels above the leaves (level 2 of 5 in run 04) through
+BUFx12f branch buffers, one for every 30 um of the way, 36 buffers for 15
+gates. A bank is then clocked a little ahead of its registers. Its inputs
+come straight from registers and need 50 ps of hold, which this lead gives
+them without hold buffers. The branch buffers came in after the first tree
+of run 04, where one buffer at the tap drove up to about 100 um of wire and
+the far banks' gates saw edges of up to 79 ps at SS. ``ring_clk`` has a tree
+of its own by the west edge.
+
+=============================================  ===========================
+figure (run 04, after the tree)                value
+=============================================  ===========================
+cells added by the tree and hold repair        1,160
+``clk`` latency                                196.3 to 205.6 ps
+``clk`` skew                                   9.3 ps
+``ring_clk`` latency                           149.1 to 152.6 ps
+worst clock-pin slew at typical                30.0 ps, limit 60 ps
+setup at SS / FF, placement parasitics         +8.7 / +154.7 ps
+hold at SS / FF, placement parasitics          +17.0 / +6.1 ps
+=============================================  ===========================
 
 Power grid
 ----------
@@ -394,10 +560,12 @@ Power grid
 layer    use
 =======  =================================================================
 M1, M2   standard cell rails
-M5       vertical straps, also over each SRAM to reach its M4 supply stripes
-M6       horizontal straps
+M5       vertical straps at a 5.4 um pitch, and over each SRAM at 4.32 um
+         to reach its M4 supply stripes
+M6       horizontal straps at a 5.4 um pitch
 M7       power vias only, so the layer stays free for signals
-M8, M9   mesh, with the block's supply pins on M9
+M8, M9   mesh at a 21.6 um pitch, each M8 strap over an M6 strap of its
+         net, with the block's supply pins on M9
 =======  =================================================================
 
 The strap pitches come from our own static-drop run at 2% per rail with
@@ -420,23 +588,27 @@ on-chip variation      5%, hold met at SS and FF                           sign-
 ``out_*``              267 ps outside, 380 ps inside with clock insertion  sign-off port budget
 ``out_ready``          333 ps outside, 314 ps inside, port to flop         sign-off port budget
 ring and scan ports    4 ns of 10 ns                                       sign-off port budget
-broadcast and enable   one cycle, about 210 um to the far slice, no        per-slice slack report
+broadcast and enable   one cycle, about 220 um to the far slice, no        per-slice slack report
                        exception
 bank read              SRAM clock-to-out 218 ps + 10% into a register      placed timing
                        (est., typical model only)
-placed cells           about 82,000 (est.), about 10,700 of them added     own count after placement
-                       after synthesis (5,900 SRAM hold buffers, 4,000
-                       scan hold buffers, 800 tree cells)
-flops                  at most 16,000, about 15,600 (est.)                 synthesis flop-count check
+placed cells           about 82,000 planned. 75,186 in run 04 after the    own count after placement
+                       ECO, of which 70,658 from synthesis, 2,980 from     and route
+                       scan and placement repair, 1,160 from the tree
+                       and hold repair and 388 from the ECO
+flops                  at most 16,000, 15,665 in run 04                    layout check at floorplan
+                                                                           and placement
 SLVT                   at most 28% of cells                                own count, final netlist
 IR drop                2% per rail at 2.5 mW per SRAM                      sign-off, own static drop
-layers                 signals M1 to M7, supply up to M9                   sign-off, floorplan script
-channel width          at least 11 um                                      floorplan script
+layers                 signals M2 to M7, supply up to M9                   sign-off, floorplan script
+channel width          at least 11 um, 13.77 um in run 04                  floorplan script
 =====================  ==================================================  ===========================
 
 The inside figures are the period less the outside budget and the setup
-uncertainty, before on-chip variation. ``LAGS`` is set from the first
-synthesis plus the cells added after it, and checked again after the first
-placement and route. The per-slice report gives the worst setup slack at SS
-on the enable and on the broadcast sample of every slice, and each must be
-non-negative.
+uncertainty, before on-chip variation. ``LAGS`` was set in run 03 from the
+trial synthesis plus the cells that runs 01 and 02 added after it, about
+75,000 placed cells, and run 04 placed and routed 75,186. After the route
+and one hold ECO, run 04 had +15.5 ps of setup slack at SS and +8.6 ps of
+hold slack at FF, with no router violations. The per-slice report gives the
+worst setup slack at SS on the enable and on the broadcast sample of every
+slice, and each must be non-negative.
