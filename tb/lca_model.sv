@@ -1,8 +1,16 @@
 package lca_model_pkg;
 
-  localparam int LAGS = 16;
+  // The DUT is built with its default LAGS, so this copy must match it; the bench checks W at time 0.
+  localparam int LAGS = 15;
   localparam int PAIRS = (LAGS + 1) / 2;
   localparam int W = 48 + LAGS;
+  localparam int STATUS_LSB = 44;
+
+  // status bits above the saturation flags
+  localparam int FLAG_OVERFLOW = LAGS;
+  localparam int FLAG_CUT_SHORT = LAGS + 1;
+  localparam int FLAG_CONFIG_ERROR = LAGS + 2;
+  localparam int FLAG_UPDATE_LOST = LAGS + 3;
   localparam int CHANNELS = 4;
   localparam int GATES = 64;
 
@@ -151,6 +159,7 @@ package lca_model_pkg;
     // output
     gate_end expected[$];
     int gate_ends;
+    longint words_owed;
 
     function new();
       reset();
@@ -201,9 +210,9 @@ package lca_model_pkg;
     // CONFIG WORD TAKEN BY THE CORE
     function void take_word(config_word_t word);
       sat_flags &= ~word.mask[LAGS - 1:0];
-      if (word.mask[LAGS + 1])
+      if (word.mask[FLAG_CUT_SHORT])
         cut_short = 0;
-      if (word.mask[LAGS + 2])
+      if (word.mask[FLAG_CONFIG_ERROR])
         config_error = 0;
 
       if (word.length_m1 < 31 || word.shift > 24) begin
@@ -331,6 +340,7 @@ package lca_model_pkg;
           end
         end
         expected.push_back(record);
+        words_owed += PAIRS;
         for (int k = 0; k < LAGS; k++) begin
           bank_i[k][address] = 0;
           bank_q[k][address] = 0;

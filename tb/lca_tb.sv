@@ -205,14 +205,46 @@ module lca_tb;
     if (!rst_n && reset_edges > 3 && out_valid !== 1'b0)
       fail("out_valid high during core reset");
 
-    if (rst_n && out_valid === 1'b1 && out_ready === 1'b1)
+    if (rst_n && out_valid === 1'b1 && out_ready === 1'b1) begin
       take_word(out_data, int'(out_channel), int'(out_gate), int'(out_lag));
-    else if (out_valid !== 1'b0 && out_valid !== 1'b1 && rst_n)
+    end else if (out_valid !== 1'b0 && out_valid !== 1'b1 && rst_n) begin
       fail("out_valid unknown");
+    end
+
+    if (words_entered < model.words_owed - owed_base)
+      words_entered++;
+    if (rst_n && out_ready === 1'b1 && words_left < words_entered)
+      words_left++;
+    if (words_entered - words_left > buffer_peak)
+      buffer_peak = int'(words_entered - words_left);
 
     stalled = rst_n && out_valid === 1'b1 && out_ready !== 1'b1;
     stalled_word = {out_data, out_channel, out_gate, out_lag};
   end
+
+  // BUFFER ACCOUNTING
+  // An ideal buffer takes the words of each gate end one per cycle from the gate end and gives one
+  // in every cycle that out_ready is high. A phase that checks every word must keep this ideal buffer
+  // within the real one, which leaves the output stage to cover the update latency.
+  localparam int BUFFER_WORDS = 8;
+  longint owed_base = 0;
+  longint words_entered = 0;
+  longint words_left = 0;
+  int buffer_peak = 0;
+  int last_peak = 0;
+
+  function automatic void restart_accounting();
+    owed_base = model.words_owed;
+    words_entered = 0;
+    words_left = 0;
+    buffer_peak = 0;
+  endfunction
+
+  function automatic void check_margin();
+    if (buffer_peak > BUFFER_WORDS)
+      fail($sformatf("ready ratio too low for the %0d-word buffer, accounting peak %0d", BUFFER_WORDS,
+                     buffer_peak));
+  endfunction
 
   // READY PATTERN
   typedef enum int {READY_ALWAYS, READY_PATTERN, READY_RANDOM, READY_LOW} ready_mode_t;
@@ -439,6 +471,10 @@ module lca_tb;
       overflow_model = 1;
       dropped_accounted = words_dropped;
     end
+    if (!drops_allowed)
+      check_margin();
+    last_peak = buffer_peak;
+    restart_accounting();
   endtask
 
   task automatic run_traffic();
@@ -482,7 +518,7 @@ module lca_tb;
     @(negedge ring_clk);
     ring_en = 0;
     ring_in = 0;
-    if (old[43:0] !== ring_image[43:0] || (ring_image_high_known && old[W - 1:44] !== ring_image[W - 1:44]))
+    if (old[STATUS_LSB - 1:0] !== ring_image[STATUS_LSB - 1:0] || (ring_image_high_known && old[W - 1:STATUS_LSB] !== ring_image[W - 1:STATUS_LSB]))
       fail($sformatf("ring read back %h, expected %h", old, ring_image));
     ring_image = word;
     ring_image_high_known = !update;
@@ -498,10 +534,10 @@ module lca_tb;
     ring_access(word, 1, old);
     if (ring_aborted)
       return;
-    if (word.mask[LAGS + 3])
+    if (word.mask[FLAG_UPDATE_LOST])
       update_lost_model = 0;
     model.take_word(word);
-    if (word.mask[LAGS])
+    if (word.mask[FLAG_OVERFLOW])
       overflow_model = 0;
   endtask
 
@@ -516,6 +552,36 @@ module lca_tb;
     @(negedge ring_clk);
     ring_upd = 0;
     ring_image_high_known = 0;
+  endtask
+
+  // A marker shifted into the cleared ring must reach ring_out after exactly W shifts.
+  task automatic check_ring_width();
+    logic [7:0] marker;
+    logic [7:0] seen;
+    int arrival;
+    marker = 8'b1011_0001;
+    seen = '0;
+    arrival = -1;
+    for (int b = 0; b < 2 * W + 16; b++) begin
+      @(negedge ring_clk);
+      if (ring_out !== 1'b0 && ring_out !== 1'b1)
+        fail("ring_out unknown after ring reset");
+      if (ring_out === 1'b1 && arrival < 0)
+        arrival = b;
+      if (arrival >= 0 && b - arrival < 8)
+        seen[b - arrival] = ring_out;
+      ring_in = b < 8 ? marker[b] : 1'b0;
+      ring_en = 1;
+    end
+    @(negedge ring_clk);
+    ring_en = 0;
+    ring_in = 0;
+    if (arrival != W || seen !== marker) begin
+      fail($sformatf("ring width: marker back after %0d shifts as %b, the bench expects W = %0d (LAGS = %0d)",
+                     arrival, seen, W, LAGS));
+      finish_run();
+    end
+    $display("ring width %0d bits, LAGS %0d, %0d lag pairs", arrival, LAGS, PAIRS);
   endtask
 
   function automatic config_word_t poll_word(logic [LAGS + 3:0] mask = '0);
@@ -536,7 +602,7 @@ module lca_tb;
     word = poll_word();
     ring_write(word, old);
     ring_access(word, 0, old);
-    status = old[W - 1:44];
+    status = old[W - 1:STATUS_LSB];
   endtask
 
   task automatic check_status(string where);
@@ -596,6 +662,7 @@ module lca_tb;
               1, rng.chance(34) ? 0 : rng.range(2, 3), rng.range(-2048, 2047), rng.range(-2048, 2047));
     inputs_ignored = 0;
     model.expected.delete();
+    restart_accounting();
     dropped_accounted = words_dropped;
     lossy = 0;
     present(0, 0, 0, 0, 0, 0, 0, 0, 0);
@@ -640,10 +707,13 @@ module lca_tb;
     long_shots = 4096;
     void'($value$plusargs("shots=%d", long_shots));
 
+    // R2: four channels end gates in consecutive cycles, every gate of the last shot
     configure(0, 32, 64, 1, 12);
     plan_all(2, 2048);
     run_traffic();
-    check_status("length 32");
+    $display("R2 four channels ending gates in consecutive cycles at length 32: %0d gate ends, all words checked",
+             model.gate_ends);
+    check_status("R2 length 32");
 
     configure(5, 128, 64, 1, 13);
     plan_all(1, 5 + 128 * 64);
@@ -653,14 +723,64 @@ module lca_tb;
     run_traffic();
     check_status("length 128");
 
-    // one channel alone at full rate through a long integration
+    // R2: one channel alone at full rate through a long integration
     configure(0, 32, 1, long_shots, 13);
     valid_mode = VALID_ALWAYS;
+    channel_random = 0;
     plan_shots(2, long_shots, 32);
     run_traffic();
     if (model.gate_ends != 2 * 64 * CHANNELS + 64 * CHANNELS + long_shots)
       fail($sformatf("%0d gate ends", model.gate_ends));
-    check_status("long integration");
+    $display("R2 one channel alone at full rate, %0d shots of one gate", long_shots);
+    check_status("R2 long integration");
+
+    // S1: each last-shot update queued behind three others while its channel starts the next integration
+    configure(0, 32, 1, 3, 12);
+    plan_all(9, 32);
+    run_traffic();
+    $display("S1 last-shot updates queued behind others while the next integration starts: full sums checked");
+    check_status("S1 queued last-shot updates");
+
+    // An update that finds the queue idle must still wait for the sum of the gate that just ended.
+    configure(0, 32, 8, 2, 12);
+    plan_shots(1, 2, 256);
+    run_traffic();
+    $display("gate ends finding the queue idle, next gate at full rate: sums checked");
+    configure(0, 32, 2, 1, 12);
+    for (int gap = 1; gap <= 12; gap++)
+      gate_ends_apart(rng.range(0, 3), gap);
+    idle_inputs();
+    drain();
+    $display("two channels ending gates 1 to 12 cycles apart: sums checked");
+    check_status("gate ends close together");
+  endtask
+
+  // Channel first ends gate 0 on an idle queue and keeps sampling at full rate, and another channel
+  // ends its gate 0 gap cycles later.
+  task automatic gate_ends_apart(int first, int gap);
+    int second;
+    second = (first + 1 + rng.range(0, 2)) % CHANNELS;
+    for (int n = 0; n < 31; n++)
+      present_sample(first, n);
+    for (int n = 0; n < 31; n++)
+      present_sample(second, n);
+    repeat (40)
+      idle_inputs();
+    for (int n = 31; n < 31 + gap; n++)
+      present_sample(first, n);
+    present_sample(second, 31);
+    for (int n = 31 + gap; n < 64; n++)
+      present_sample(first, n);
+    for (int n = 32; n < 64; n++)
+      present_sample(second, n);
+  endtask
+
+  task automatic present_sample(int channel, int position);
+    int pi;
+    int pq;
+    random_phasor(pi, pq);
+    present(1, channel, position == 0, random_value(position, 1), random_value(position, 0), position == 0,
+            channel, pi, pq);
   endtask
 
   task automatic test_saturate();
@@ -671,6 +791,9 @@ module lca_tb;
     int cases[$][7];
     int shift;
     string line;
+    logic [LAGS - 1:0] early_pattern = '0;
+    logic [LAGS - 1:0] late_pattern = '0;
+    logic [FLAG_UPDATE_LOST:0] snapshot;
 
     if (model.self_test() != 0)
       fail("model self-test");
@@ -693,16 +816,36 @@ module lca_tb;
     if (cases.size() < 20)
       fail("case table too short");
 
-    // 32-bit saturation, lags 0 to 7 clamp and 8 to 15 do not
+    // Lag k gains 128 - k products of 2 * 127 * 127 per shot, so lags 0 to 3 have clamped after 536 shots
+    // and lags 0 to 7 after 551.
+    for (int k = 0; k < LAGS; k++) begin
+      if (longint'(536) * (128 - k) * 2 * 127 * 127 > 64'h7fffffff)
+        early_pattern[k] = 1;
+      if (longint'(551) * (128 - k) * 2 * 127 * 127 > 64'h7fffffff)
+        late_pattern[k] = 1;
+    end
+
+    // R4: 32-bit saturation in two steps with a snapshot between
     configure(0, 128, 1, 551, 15);
     value_mode = VALUES_ROTATE;
     phasor_unit = 1;
     phasor_stray_percent = 0;
-    plan_shots(1, 551, 128);
+    plan_shots(1, 536, 128);
+    drive_traffic();
+    if (model.sat_flags != early_pattern)
+      fail($sformatf("saturation pattern %h in the model after 536 shots", model.sat_flags));
+    wait_ring(8);
+    read_status(snapshot);
+    if (snapshot[LAGS - 1:0] !== early_pattern)
+      fail($sformatf("R4 snapshot shows saturation %h, expected %h", snapshot[LAGS - 1:0], early_pattern));
+    plan_shots(1, 15, 128);
     run_traffic();
-    if (model.sat_flags != 16'h00ff)
-      fail($sformatf("saturation pattern %h in the model", model.sat_flags));
-    check_status("saturation");
+    if (model.sat_flags != late_pattern)
+      fail($sformatf("saturation pattern %h in the model after 551 shots", model.sat_flags));
+    clear_flags(snapshot);
+    $display("R4 saturation of lags %h after the snapshot %h must survive its clear", late_pattern & ~early_pattern,
+             early_pattern);
+    check_status("R4 saturation between snapshot and clear");
     clear_flags('1);
     check_status("saturation cleared");
 
@@ -730,16 +873,24 @@ module lca_tb;
   task automatic test_ready();
     configure(2, 32, 16, 1, 12);
 
+    // R1: stalls in the pattern 1,1,0,1,1 against bursts of four gate ends
     ready_mode = READY_PATTERN;
     plan_all(2, 2 + 32 * 16);
     run_traffic();
+    $display("R1 ready 1,1,0,1,1: every word once, buffer accounting peak %0d of %0d", last_peak, BUFFER_WORDS);
+    check_status("R1 ready pattern");
 
-    // Bursts of four gate ends fill the buffer below about 65% ready, so this phase stays above.
+    // R1: random stalls against bursts of two gate ends
+    // Four-channel bursts overflow the real buffer at 92% random ready, although the ideal buffer peaks at
+    // seven words, because the update latency fills part of it before the first word leaves.
     ready_mode = READY_RANDOM;
-    ready_percent = 75;
-    plan_all(2, 2 + 32 * 16);
+    ready_percent = 85;
+    plan_shots(0, 2, 2 + 32 * 16);
+    plan_shots(2, 2, 2 + 32 * 16);
     run_traffic();
-    check_status("ready stalls");
+    $display("R1 ready random %0d%%: every word once, buffer accounting peak %0d of %0d", ready_percent, last_peak,
+             BUFFER_WORDS);
+    check_status("R1 ready random");
 
     // overflow, every word of a whole integration against a stopped estimator
     configure(2, 32, 16, 2, 12);
@@ -750,10 +901,12 @@ module lca_tb;
     plan_all(2, 2 + 32 * 16);
     drive_traffic();
     repeat (300) @(posedge clk);
+    if (buffer_peak <= BUFFER_WORDS)
+      fail($sformatf("overflow phase: the ideal buffer peaked at %0d words only", buffer_peak));
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     drain(500);
-    if (words_taken < 16)
+    if (words_taken < BUFFER_WORDS)
       fail($sformatf("only %0d words left the full buffer", words_taken));
     if (words_dropped == 0)
       fail("no word was dropped");
@@ -764,10 +917,10 @@ module lca_tb;
 
     // entries cleared after the drops
     drops_allowed = 0;
-    ready_mode = READY_RANDOM;
-    ready_percent = 80;
+    ready_mode = READY_PATTERN;
     plan_all(2, 2 + 32 * 16);
     run_traffic();
+    $display("after overflow: every word once, buffer accounting peak %0d of %0d", last_peak, BUFFER_WORDS);
     check_status("after overflow");
   endtask
 
@@ -782,7 +935,7 @@ module lca_tb;
     run_traffic();
     if (!model.cut_short)
       fail("cut-short case not reached in the model");
-    check_status("burst");
+    check_status("R5 short first shot then full shots from a random SRAM start");
     clear_flags('1);
     check_status("burst cleared");
 
@@ -828,6 +981,24 @@ module lca_tb;
       check_status($sformatf("gaps round %0d", round));
       clear_flags('1);
     end
+
+    // R3: input that stops right after the last sample of an integration
+    configure(3, 32, 2, 2, 12);
+    valid_mode = VALID_ALWAYS;
+    channel_random = 0;
+    ready_mode = READY_ALWAYS;
+    plan_all(2, 3 + 64);
+    run_traffic();
+    check_status("R3 input stopping after the last sample of an integration");
+
+    // R3: 93% valid with random gaps
+    configure(0, 48, 6, 2, 12);
+    valid_mode = VALID_RANDOM;
+    valid_percent = 93;
+    channel_random = 1;
+    plan_all(4, 288);
+    run_traffic();
+    check_status("R3 93% valid with random gaps");
   endtask
 
   task automatic test_ring();
@@ -841,10 +1012,10 @@ module lca_tb;
     fork
       run_traffic();
       begin
-        check_status("poll during integration");
+        check_status("S3 same settings during an integration, no effect");
         ring_write(make_word(1, 1, 32, 8, 8, 12), old);
-        check_status("other settings rejected");
-        clear_flags(1 << (LAGS + 2));
+        check_status("S3 other settings during an integration, rejected with config_error");
+        clear_flags(1 << FLAG_CONFIG_ERROR);
         check_status("config error cleared");
       end
     join
@@ -864,7 +1035,7 @@ module lca_tb;
     words[1] = make_word(0, 5, 41, 2, 3, 11);
     words[2] = make_word(0, 6, 33, 2, 1, 12);
     words[3] = make_word(1, 6, 33, 2, 1, 12);
-    words[4] = make_word(1, 6, 3, 2, 1, 12, 0, 1 << (LAGS + 3));
+    words[4] = make_word(1, 6, 3, 2, 1, 12, 0, 1 << FLAG_UPDATE_LOST);
     words[5] = make_word(0, 9, 50, 1, 1, 12);
     @(negedge clk);
     clk_paused = 1;
@@ -877,15 +1048,15 @@ module lca_tb;
     wait_ring(8);
     plan_all(2, 6 + 66);
     run_traffic();
-    check_status("buffer full");
-    clear_flags(1 << (LAGS + 3));
+    check_status("R6 updates faster than the core takes them, update_lost once the buffer is full");
+    clear_flags(1 << FLAG_UPDATE_LOST);
     check_status("update_lost cleared");
 
     // a flag raised after the snapshot survives a clear of the flags that were read
     ring_write(make_word(1, 6, 20, 2, 1, 12), old);
     wait_ring(8);
     read_status(status);
-    if (!status[LAGS + 2])
+    if (!status[FLAG_CONFIG_ERROR])
       fail("config_error missing from the snapshot");
     plan_shots(0, 1, 30);
     plan_shots(0, 1, 72);
@@ -900,10 +1071,28 @@ module lca_tb;
     plan_shots(3, 1500, 1);
     fork
       drive_traffic();
-      clear_flags(1 << (LAGS + 1));
+      clear_flags(1 << FLAG_CUT_SHORT);
     join
     drain();
     check_status("clear against event");
+
+    // A ring reset empties the config buffer at both ends, so the core takes no word again after it.
+    // The clear words left behind in the buffer would abandon the integration that runs across the reset.
+    configure(0, 32, 4, 3, 12);
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 4 + round; n++)
+        ring_write(make_word(1, 0, 32, 4, 3, 12, 1), old);
+      wait_ring(8);
+      plan_all(3, 128);
+      fork
+        run_traffic();
+        begin
+          repeat (rng.range(200, 700)) @(posedge clk);
+          ring_reset(40.0);
+        end
+      join
+      check_status($sformatf("ring reset %0d during an integration, after %0d words", round, 4 + round));
+    end
   endtask
 
   task automatic test_reset();
@@ -913,7 +1102,17 @@ module lca_tb;
     int phasor_i;
     int phasor_q;
 
-    // core reset in mid-traffic, then a phasor at e0 + 4 and an update at r0 + 6
+    // Nothing has written a phasor since power-up, so every channel must use (2047, 0).
+    configure(0, 32, 8, 2, 12);
+    phasor_percent = 0;
+    phasor_stray_percent = 0;
+    plan_all(4, 256);
+    run_traffic();
+    check_status("reset phasor (2047, 0) after power-up");
+    phasor_percent = 100;
+    phasor_stray_percent = 2;
+
+    // R5: core reset in mid-integration, then a phasor at e0 + 4 and an update at r0 + 6
     configure(0, 32, 8, 2, 12);
     ring_write(make_word(1, 0, 20, 8, 2, 12), old);
     plan_all(6, 256);
@@ -947,7 +1146,8 @@ module lca_tb;
     valid_mode = VALID_ALWAYS;
     plan_all(2, 128);
     run_traffic();
-    check_status("core reset");
+    $display("R5 core reset mid-integration: entries unwritten afterwards, channels 0, 2 and 3 on phasor (2047, 0)");
+    check_status("R5 core reset");
 
     // ring reset in mid-shift and mid-traffic, then an all-zero update at r0 + 6
     phasor_percent = 80;
@@ -993,9 +1193,11 @@ module lca_tb;
     wait_ring(8);
     check_status("both resets");
     configure(0, 32, 4, 2, 12);
+    phasor_percent = 0;
+    phasor_stray_percent = 0;
     plan_all(4, 128);
     run_traffic();
-    check_status("after both resets");
+    check_status("reset phasor (2047, 0) after both resets");
 
     // core reset alone, then an update as soon as the ring takes one
     for (int delay = 2; delay < 6; delay++) begin
@@ -1008,11 +1210,11 @@ module lca_tb;
       wait_ring(8);
       ring_access(make_word(0, 0, 64, 1, 1, 11), 1, old);
       ring_access(make_word(0, 0, 64, 1, 1, 11), 0, old);
-      status = old[W - 1:44];
-      if (status[LAGS + 3] == status[LAGS + 2])
+      status = old[W - 1:STATUS_LSB];
+      if (status[FLAG_UPDATE_LOST] == status[FLAG_CONFIG_ERROR])
         fail($sformatf("update at r0 + %0d: update_lost %b and config_error %b", delay,
-                       status[LAGS + 3], status[LAGS + 2]));
-      if (status[LAGS + 3]) begin
+                       status[FLAG_UPDATE_LOST], status[FLAG_CONFIG_ERROR]));
+      if (status[FLAG_UPDATE_LOST]) begin
         model.take_word(make_word(1, 0, 64, 1, 1, 11));
         update_lost_model = 1;
       end else begin
@@ -1020,7 +1222,7 @@ module lca_tb;
         model.take_word(make_word(1, 0, 64, 1, 1, 11));
       end
       model.take_word(make_word(0, 0, 64, 1, 1, 11));
-      check_status($sformatf("update at r0 + %0d", delay));
+      check_status($sformatf("S4 update at r0 + %0d after a core reset, accepted or update_lost", delay));
       clear_flags('1);
       update_lost_model = 0;
     end
@@ -1078,6 +1280,7 @@ module lca_tb;
     #(rng.range(0, 10));
     rst_n = 1;
     wait_ring(8);
+    check_ring_width();
     repeat (4) @(posedge clk);
 
     case (test_name)
