@@ -2,11 +2,15 @@ include tools/tools.mk
 
 BUILD := build/lca
 RTL := $(sort $(wildcard rtl/*.sv))
+LAGS := $(shell sed -n 's/^ *parameter int LAGS = \([0-9]*\).*/\1/p' rtl/lca.sv)
 SETTINGS := flow/settings.tcl
+BACKEND := flow/backend_settings.tcl
 FUNC_SDC := constraints/func.sdc
 
-.PHONY: all synth floorplan pdn place clean FORCE
-all: place
+comma := ,
+
+.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices ci clean FORCE
+all: final
 
 # A stage runs again when the content of its inputs changes. Each stage keeps the md5 sums of
 # its inputs in a stamp file, which is rewritten only when a sum differs.
@@ -20,7 +24,13 @@ endef
 $(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk))
 $(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FUNC_SDC) $(SETTINGS) flow/floorplan.tcl,$(BUILD)/synth.v))
 $(eval $(call stamp,pdn,$(BUILD)/floorplan.def $(SETTINGS) flow/pdn.tcl,$(BUILD)/floorplan.def))
-$(eval $(call stamp,place,$(BUILD)/pdn.def $(FUNC_SDC) $(SETTINGS) flow/place.tcl,$(BUILD)/pdn.def))
+$(eval $(call stamp,place,$(BUILD)/pdn.def $(FUNC_SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl,$(BUILD)/pdn.def))
+$(eval $(call stamp,cts,$(BUILD)/place.def $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/cts.tcl,$(BUILD)/place.def))
+$(eval $(call stamp,route,$(BUILD)/cts.def $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/route.tcl,$(BUILD)/cts.def))
+$(eval $(call stamp,eco,$(BUILD)/route.def $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/eco.tcl,$(BUILD)/route.def))
+$(eval $(call stamp,final,$(BUILD)/eco.def $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/final.tcl,$(BUILD)/eco.def))
+$(eval $(call stamp,gds,$(BUILD)/final.def flow/gds_merge.py,$(BUILD)/final.def))
+$(eval $(call stamp,picture,$(BUILD)/final.def flow/picture.tcl,$(BUILD)/final.def))
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -41,6 +51,97 @@ $(BUILD)/pdn.def: $(BUILD)/pdn.sums
 place: $(BUILD)/place.def
 $(BUILD)/place.def: $(BUILD)/place.sums
 	$(call layout,$(BUILD),place,flow/place.tcl) > /dev/null
+
+# CLOCK TREE
+cts: $(BUILD)/cts.def
+$(BUILD)/cts.def: $(BUILD)/cts.sums
+	$(call layout,$(BUILD),cts,flow/cts.tcl) > /dev/null
+
+# ROUTING
+route: $(BUILD)/route.def
+$(BUILD)/route.def: $(BUILD)/route.sums
+	$(call layout,$(BUILD),route,flow/route.tcl) > /dev/null
+
+eco: $(BUILD)/eco.def
+$(BUILD)/eco.def: $(BUILD)/eco.sums
+	$(call layout,$(BUILD),eco,flow/eco.tcl) > /dev/null
+
+# FINAL LAYOUT, STREAM AND PICTURE
+final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.png
+$(BUILD)/final.def: $(BUILD)/final.sums
+	$(call layout,$(BUILD),final,flow/final.tcl) > /dev/null
+
+$(BUILD)/final.gds: $(BUILD)/gds.sums
+	$(STREAM) flow/gds_merge.py $(BUILD)/final.def $@ > $(BUILD)/gds.log
+
+$(BUILD)/final.png: $(BUILD)/picture.sums
+	BUILD_DIR=$(BUILD) $(DRAW) -log $(BUILD)/picture.log flow/picture.tcl > /dev/null
+
+# CHECKS BESIDE SIGN-OFF
+SLVT_LIMIT ?= 28
+
+equiv: $(BUILD)/final.def
+	THREADS=$(CHECK_THREADS) $(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/final.v $(BUILD)/synth_stages $(RTL)
+
+xcheck: $(BUILD)/synth.v
+	THREADS=$(CHECK_THREADS) $(XCHECK_RUN) $(BUILD)/xcheck $(BUILD)/synth.v $(RTL)
+
+slvt: $(BUILD)/final.def
+	@LAYOUT_DEF=$(BUILD)/final.def SLVT_LIMIT=$(SLVT_LIMIT) $(OPENROAD) scripts/slvt_share.tcl > $(BUILD)/slvt.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(BUILD)/slvt.log | tee $(BUILD)/slvt.txt; exit $$status
+
+scan-sim: $(BUILD)/final.def
+	THREADS=$(CHECK_THREADS) $(SCAN_SIM_RUN) $(BUILD)/scan $(BUILD)/final.v
+
+# LANDING CHECKS
+# Each check counts as one test, and the last line gives the totals. A routed figure that misses
+# (negative slack, an unrouted net, a router violation) fails unless signoff/pending has a row
+# lca:route:FIGURE for it.
+CI := build/ci
+PENDING := signoff/pending
+# Further tests, each a make target that runs after the others and counts as one test
+CI_EXTRA_TESTS := equiv xcheck slvt scan-sim
+
+ci_test = if ( $(2) ) > $(CI)/$(1).log 2>&1; then echo pass >> $(CI)/results; echo "PASS $(1)"; \
+  else echo fail >> $(CI)/results; echo "FAIL $(1), see $(CI)/$(1).log"; fi
+
+signoff_partial = $(SIGNOFF) run signoff/lca.toml $(1) --out build/signoff/$(2) > $(CI)/$(2).out 2>&1; \
+  cat $(CI)/$(2).out; grep -q '^SIGNOFF PARTIAL' $(CI)/$(2).out && ! grep -q '^FAIL' $(CI)/$(2).out
+
+check_layout = LAYOUT_DEF=$(1) STAGE=$(2) LAGS=$(LAGS) $(OPENROAD) scripts/check_layout.tcl
+
+ROUTE_MISSES = $(MAKE) route && misses=0 && while read figure value; do \
+    case $$figure in \
+      *_slack_ps) miss=$$(awk -v v=$$value 'BEGIN { print (v < 0) }') ;; \
+      *) miss=$$(( value > 0 )) ;; \
+    esac; \
+    [ $$miss = 1 ] || continue; \
+    listed=0; \
+    if [ -f $(PENDING) ]; then \
+      while read key reason; do [[ lca:route:$$figure == $$key ]] && listed=1; done < $(PENDING); \
+    fi; \
+    echo "$$figure $$value, listed in $(PENDING): $$listed"; \
+    [ $$listed = 1 ] || misses=$$((misses + 1)); \
+  done < $(BUILD)/route_figures.txt && [ $$misses = 0 ]
+
+BAD_PLACE = sed '/gen_slice\\\[1\\\]\.u_slice\.u_sram\.u_ram fakeram_256x64/s/ ) N + / ) FN + /' $(BUILD)/place.def > $(CI)/bad_place.def \
+  && ! $(call check_layout,$(CI)/bad_place.def,place) > $(CI)/bad_place.out 2>&1; \
+  cat $(CI)/bad_place.out; grep -q '^FAIL macro_orientation' $(CI)/bad_place.out
+
+BAD_SLVT = ! LAYOUT_DEF=$(BUILD)/final.def SLVT_LIMIT=1 $(OPENROAD) scripts/slvt_share.tcl > $(CI)/bad_slvt.out 2>&1; \
+  grep -q '^FAIL slvt_share' $(CI)/bad_slvt.out
+
+ci: SHELL := /bin/bash
+ci:
+	@rm -rf $(CI) && mkdir -p $(CI) build/signoff
+	@$(call ci_test,function,$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci-function))
+	@$(call ci_test,route,$(ROUTE_MISSES))
+	@$(call ci_test,early,$(call signoff_partial,--early $(BUILD)/place.def,ci-early))
+	@$(call ci_test,layout,$(call check_layout,$(BUILD)/floorplan.def,floorplan) && $(call check_layout,$(BUILD)/place.def,place))
+	@$(call ci_test,bad_layout,$(BAD_PLACE))
+	@$(foreach test,$(CI_EXTRA_TESTS),$(call ci_test,$(test),$(MAKE) $(test));)
+	@$(call ci_test,bad_slvt,$(BAD_SLVT))
+	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 
 clean:
 	rm -rf $(BUILD)

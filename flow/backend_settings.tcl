@@ -33,6 +33,30 @@ proc read_corners {corners} {
   set_dont_use $::dont_use
 }
 
+# MODES
+# Scan shift times both clocks together from the tester's clock, so the crossings between them
+# have hold checks there that function leaves out. The tree builder and every repair see both
+# modes, each at the repair corners.
+set shift_sdc constraints/shift.sdc
+
+proc read_modes {func_sdc} {
+  global shift_sdc corner_views
+  set_mode func
+  read_timing $func_sdc
+  read_sdc -mode shift $shift_sdc
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    define_scene shift_$scene -mode shift -liberty [corner_libraries [dict get $corner_views $scene]]
+  }
+  set_mode func
+}
+
+proc read_modes_again {func_sdc} {
+  global shift_sdc
+  set ::clock_tree_built 1
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+}
+
 # CLOCK TREE
 set clock_wire_layer M5
 set trunk_buffer BUFx12f_ASAP7_75t_L
@@ -46,6 +70,7 @@ set ring_clock_buffer BUFx8_ASAP7_75t_L
 set bank_gate ICGx8DC_ASAP7_75t_R
 set bank_clock_levels_up 3
 set bank_clock_buffer BUFx12f_ASAP7_75t_L
+set bank_clock_step 30.0
 
 # ROUTING
 set global_route_adjustment 0.25
@@ -53,8 +78,10 @@ set antenna_diode ""
 set route_threads 8
 
 # FINISHING
-set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill goes in after routing, so it holds no decap cells, whose M1 shapes would sit against
+# wires and vias that the router placed without them. Each threshold flavor takes fill of its
+# own implant.
+set fill_masters [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
 
 # REPORTS
 proc report_stage_timing {} {
@@ -66,4 +93,26 @@ proc report_stage_timing {} {
     }
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Figures of a routed stage, one "name value" line each, read by the landing checks
+proc write_figures {file_name} {
+  set figures [open $file_name w]
+  foreach scene [sta::scenes] {
+    foreach side {max min} check {setup hold} {
+      puts $figures [format "%s_%s_slack_ps %.1f" $check [$scene name] [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+    }
+  }
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts $figures "unrouted_nets $unrouted"
+  puts $figures "router_violations [detailed_route_num_drvs]"
+  close $figures
 }

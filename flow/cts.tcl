@@ -4,7 +4,7 @@ set build_dir $env(BUILD_DIR)
 
 read_corners $repair_corners
 read_db $build_dir/place.odb
-read_timing constraints/func.sdc
+read_modes constraints/func.sdc
 set_wire_rc -clock -layer $clock_wire_layer
 
 set db [ord::get_db]
@@ -58,7 +58,11 @@ set die [$block getDieArea]
 set pin_box [[$block findBTerm clk] getBBox]
 set start_x [um [$pin_box xMax]]
 set start_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-set centre_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+# The root stands in the middle of the centre column, between the last bank west of it and the
+# first bank east of it.
+set lags [bank_count]
+set first_east [expr {2 * [west_pairs $lags]}]
+set centre_x [um [expr {([[[find_bank [expr {$first_east - 1}]] getBBox] xMax] + [[[find_bank $first_east] getBBox] xMin]) / 2}]]
 set centre_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
 set stages [expr {int(ceil(($centre_x - $start_x) / $trunk_step))}]
 set step [expr {($centre_x - $start_x) / $stages}]
@@ -77,7 +81,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driven
-  set driven [odb::dbNet_create $block $name]
+  set driven [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $driven
   $driven setSigType CLOCK
   lappend trunk_cells $buffer
@@ -115,7 +119,7 @@ clock_tree_synthesis -clk_nets [list [$root_net getName] [$ring_clock_net getNam
 # them on the port's net. A buffer at the pin then gives the tree its root.
 set ring_loads [lmap iterm [$ring_clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 if {[llength $ring_loads] > 1} {
-  insert_buffer -net [$ring_clock_net getName] -buffer_cell $ring_clock_buffer -buffer_name ring_clock_root -net_name ring_clock_root
+  insert_buffer -net [$ring_clock_net getName] -buffer_cell $ring_clock_buffer -buffer_name ring_clock_root -net_name ring_clock_root_net
   puts "Ring clock: root buffer added over [llength $ring_loads] loads"
 }
 
@@ -159,25 +163,33 @@ foreach gate $bank_gates {
       }
     }
   }
-  # A buffer beside the tap drives the way to the gate, so the tree's own edges stay sharp.
-  set name "bank_clock_[llength $bank_taps]"
-  set buffer [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] $name]
-  $buffer setLocation {*}$best_place
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$gate findITerm CLK] connect $net
-  lappend bank_taps $buffer
+  # A buffer beside the tap drives the way to the gate, so the tree's own edges stay sharp. A
+  # far bank gets more buffers spread along the way, since one buffer over 50 um of wire gave
+  # the end banks' gates edges of 75 ps.
+  set stages [expr {max(1, int(ceil($best_distance / ($bank_clock_step * $dbu))))}]
+  set driven $best
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "bank_clock_[llength $bank_taps]"
+    set buffer [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] $name]
+    set x [expr {round([lindex $best_place 0] + ($gate_x - [lindex $best_place 0]) * $stage / double($stages))}]
+    set y [expr {round([lindex $best_place 1] + ($gate_y - [lindex $best_place 1]) * $stage / double($stages))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driven
+    set driven [odb::dbNet_create $block ${name}_net]
+    $driven setSigType CLOCK
+    [$buffer findITerm Y] connect $driven
+    lappend bank_taps $buffer
+  }
+  [$gate findITerm CLK] connect $driven
 }
+puts "SRAM clock branches: [llength $bank_gates] gates, [llength $bank_taps] buffers"
 detailed_placement
 
 # PORT BUDGETS
 # The constraints are read again once the tree stands, so that port delays count from the
 # register nearest the mean arrival of the built tree.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_modes_again constraints/func.sdc
 # Held in the session only, so that repairs keep the clock pins' edges sharp.
 set_max_transition -clock_path $clock_sink_slew [all_clocks]
 estimate_parasitics -placement

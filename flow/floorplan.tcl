@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+set lags [bank_count]
 set sram [$db findMaster $sram_master]
 set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
@@ -69,14 +70,14 @@ align_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SRAM ROW
-# Banks 2j (mirrored, pins east) and 2j+1 (pins west) face a shared channel. Pairs 0 to 3 lie
-# west of the centre column and 4 to 7 east of it. Each pair spans a back halo, a bank, the
-# channel, a bank and a back halo.
-set pairs [expr {$lags / 2}]
+# Banks 2j (mirrored, pins east) and 2j+1 (pins west) face a shared channel. A pair spans a back
+# halo, a bank, the channel, a bank and a back halo. At odd LAGS the last bank stands alone at
+# the east end, unmirrored, with its channel on its west side. The first half of the pairs,
+# rounded down, lies west of the centre column and the rest east of it.
+set pairs [pair_count $lags]
+set west [west_pairs $lags]
 set channel [expr {($core_width - $centre_column - $lags * ($sram_width + $sram_back_halo)) / $pairs}]
 set channel [expr {floor($channel / $site_width) * $site_width}]
-puts [format "SRAM channel %.3f um, centre column %.3f um" $channel \
-  [expr {$core_width - $pairs * $channel - $lags * ($sram_width + $sram_back_halo)}]]
 if {$channel < $min_channel} {
   error [format "SRAM channel %.2f um is below %.1f um: the outline is too narrow for %d banks" $channel $min_channel $lags]
 }
@@ -85,22 +86,31 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-set pair_width [expr {2 * ($sram_width + $sram_back_halo) + $channel}]
-set east_start [expr {$core_width - $pairs / 2 * $pair_width}]
-set pair_boxes {}
+set pair_widths {}
 for {set pair 0} {$pair < $pairs} {incr pair} {
-  if {$pair < $pairs / 2} {
-    set left [expr {$pair * $pair_width}]
-  } else {
-    set left [expr {$east_start + ($pair - $pairs / 2) * $pair_width}]
+  lappend pair_widths [expr {[llength [pair_lags $pair $lags]] * ($sram_width + $sram_back_halo) + $channel}]
+}
+set east_start [expr {$core_width - [tcl::mathop::+ {*}[lrange $pair_widths $west end]]}]
+set west_end [tcl::mathop::+ {*}[lrange $pair_widths 0 [expr {$west - 1}]]]
+puts [format "LAGS %d in %d pairs, %d west: SRAM channel %.3f um, centre column %.3f um from %.3f to %.3f um" \
+  $lags $pairs $west $channel [expr {$east_start - $west_end}] $west_end $east_start]
+
+set pair_boxes {}
+set left 0.0
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  if {$pair == $west} {
+    set left $east_start
   }
-  set even_x [snap [expr {$left + $sram_back_halo}] $site_width]
-  set odd_x [snap [expr {$even_x + $sram_width + $channel}] $site_width]
-  lappend pair_boxes [list $left [expr {$left + $pair_width}]]
-  foreach lag [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] x [list $even_x $odd_x] orient {MY R0} {
-    if {$lag >= $lags} {
-      continue
-    }
+  set width [lindex $pair_widths $pair]
+  set banks [pair_lags $pair $lags]
+  if {[llength $banks] == 2} {
+    set even_x [snap [expr {$left + $sram_back_halo}] $site_width]
+    set places [list $even_x MY [snap [expr {$even_x + $sram_width + $channel}] $site_width] R0]
+  } else {
+    set places [list [snap [expr {$left + $channel}] $site_width] R0]
+  }
+  lappend pair_boxes [list $left [expr {$left + $width}]]
+  foreach lag $banks {x orient} $places {
     set bank [find_bank $lag]
     place_macro -macro_name [$bank getName] -location [list $x 0] -orientation $orient -exact
     $bank setPlacementStatus FIRM
@@ -108,18 +118,21 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     odb::dbBox_create $bank [expr {round($sram_pin_halo * $dbu)}] 0 \
       [expr {round($sram_back_halo * $dbu)}] [expr {round($sram_top_halo * $dbu)}]
   }
+  set left [expr {$left + $width}]
 }
 
 # KEEP-OUTS
 # The gaps between neighbouring pairs' backs stay free of logic up to the top halo, so that
-# no slivers of rows are left between the banks.
+# no slivers of rows are left between the banks. A lone bank's channel starts right at its
+# neighbour's back halo.
 set keep_top [expr {$sram_height + $sram_top_halo}]
 for {set pair 1} {$pair < $pairs} {incr pair} {
-  if {$pair == $pairs / 2} {
+  if {$pair == $west} {
     continue
   }
   set edge [lindex $pair_boxes $pair 0]
-  create_blockage -region [list [expr {$edge - $sram_back_halo}] 0 [expr {$edge + $sram_back_halo}] $keep_top]
+  set east_halo [expr {[llength [pair_lags $pair $lags]] == 2 ? $sram_back_halo : 0.0}]
+  create_blockage -region [list [expr {$edge - $sram_back_halo}] 0 [expr {$edge + $east_halo}] $keep_top]
 }
 
 # TAPS
@@ -129,7 +142,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # PINS
 # North centre for the front end, south centre for the estimator through the column free of
 # SRAM, west above the SRAM row for clock, resets, ring and scan, east for the ring output.
-set middle [expr {$core_width / 2}]
+set middle [expr {($west_end + $east_start) / 2}]
 set half_column [expr {$centre_column / 2 - 1}]
 set column_span "[expr {$middle - $half_column}]-[expr {$middle + $half_column}]"
 set side_span "[expr {$keep_top + 1}]-[expr {$core_height - 1}]"
@@ -138,7 +151,15 @@ set_io_pin_constraint -pin_names [get_ports {out_*}] -region bottom:$column_span
 set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_clk ring_rst_n ring_in ring_en ring_upd scan_en test_mode scan_in* scan_out*}] \
   -region left:$side_span
 set_io_pin_constraint -pin_names [get_ports ring_out] -region right:$side_span
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# The M5 supply straps of the grid reach the north and south edges. Pins on M5 there keep clear
+# of each strap pair, since a pin beside a strap end breaks the spacing rules.
+set strap_exclusions {}
+for {set x $strap_offset_m5} {$x < $core_width} {set x [expr {$x + $strap_pitch_m5}]} {
+  foreach edge {top bottom} {
+    lappend strap_exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {$x - 0.25}] [expr {$x + 0.45}]]
+  }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$strap_exclusions
 
 # SCAN FLOPS
 # Each DFFHQN becomes the SDFH of its size and threshold. Both give QN, so the logic keeps its

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset $strap_offset_m5
 set m6_offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$strap_pitch_m6 / 2 - 0.288}] \
   -pitch $strap_pitch_m6 -offset $m6_offset

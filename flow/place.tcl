@@ -20,20 +20,31 @@ foreach inst [$block getInsts] {
     dict lappend slice_cells $lag $inst
   }
 }
+set lags [bank_count]
 set top_margin [expr {round($sram_top_halo * $dbu)}]
 set back_margin [expr {round($sram_back_halo * $dbu)}]
 set pin_margin [expr {round($sram_pin_halo * $dbu)}]
-for {set pair 0} {$pair < $lags / 2} {incr pair} {
-  set even [[find_bank [expr {2 * $pair}]] getBBox]
-  set odd [[find_bank [expr {2 * $pair + 1}]] getBBox]
+set previous_back 0
+for {set pair 0} {$pair < [pair_count $lags]} {incr pair} {
+  set banks [lmap lag [pair_lags $pair $lags] { [find_bank $lag] getBBox }]
+  set last [lindex $banks end]
+  set bank_top [expr {[$last yMax] + $top_margin}]
   set region [odb::dbRegion_create $block slices_$pair]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {[$even xMin] - $back_margin}] [expr {[$even yMax] + $top_margin}] \
-    [expr {[$odd xMax] + $back_margin}] [expr {[$core yMax] - round($region_top_band * $dbu)}]
-  odb::dbBox_create $region [expr {[$even xMax] + $pin_margin}] [$core yMin] \
-    [expr {[$odd xMin] - $pin_margin}] [expr {[$even yMax] + $top_margin}]
+  # A lone bank's channel lies west of it, up to its neighbour's back halo.
+  if {[llength $banks] == 2} {
+    set west_edge [expr {[[lindex $banks 0] xMin] - $back_margin}]
+    set channel_west [expr {[[lindex $banks 0] xMax] + $pin_margin}]
+  } else {
+    set west_edge $previous_back
+    set channel_west $previous_back
+  }
+  odb::dbBox_create $region $west_edge $bank_top \
+    [expr {[$last xMax] + $back_margin}] [expr {[$core yMax] - round($region_top_band * $dbu)}]
+  odb::dbBox_create $region $channel_west [$core yMin] [expr {[$last xMin] - $pin_margin}] $bank_top
+  set previous_back [expr {[$last xMax] + $back_margin}]
   set group [odb::dbGroup_create $region slices_$pair]
-  foreach lag [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+  foreach lag [pair_lags $pair $lags] {
     foreach inst [dict get $slice_cells $lag] {
       $group addInst $inst
     }
@@ -59,6 +70,8 @@ foreach group [$block getGroups] {
 }
 
 # REPAIR
+# Every port that switches meets a buffer of its own, next to its pin.
+buffer_ports
 repair_design -case_ports
 repair_timing -setup
 detailed_placement
@@ -69,6 +82,26 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+
+# The trees of the mode ports carry constants in both modes, so later repairs see no timing on
+# them and once sized an inverter of the test_mode tree down to an edge of 340 ps. They are
+# kept as buffered here.
+foreach port {scan_en test_mode} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          $inst setDoNotTouch 1
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+}
 
 # REPORTS
 estimate_parasitics -placement

@@ -39,13 +39,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "Scan chains: $scan_chains of up to $length flops, [llength $ring_flops] on the ring clock"
 
-# A chain must not end on a synchronizer's first stage, which would then drive a port.
+# A chain must not end on a synchronizer's first stage, which would then drive a port. The
+# nearest flop of another kind moves to the end, since first stages often stand side by side.
 proc last_not_first_stage {flops} {
-  set last [lindex $flops end]
-  if {[string match *first_stage* [$last getName]] && [llength $flops] > 1} {
-    set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
+  set index [expr {[llength $flops] - 1}]
+  while {$index > 0 && [string match *first_stage* [[lindex $flops $index] getName]]} {
+    incr index -1
   }
-  return $flops
+  set flop [lindex $flops $index]
+  return [linsert [lreplace $flops $index $index] end $flop]
 }
 
 proc port_net {name} {

@@ -57,6 +57,35 @@ proc find_bank {lag} {
   error "no $sram_master found for lag $lag"
 }
 
+# Lags are numbered by the banks in the netlist. Pairs {2j, 2j+1} share a channel, an odd last
+# bank stands alone, and the west side takes the first half of the pairs, rounded down.
+proc bank_count {} {
+  global sram_master
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc pair_count {lags} {
+  return [expr {($lags + 1) / 2}]
+}
+
+proc west_pairs {lags} {
+  return [expr {[pair_count $lags] / 2}]
+}
+
+proc pair_lags {pair lags} {
+  set first [expr {2 * $pair}]
+  if {$first + 1 < $lags} {
+    return [list $first [expr {$first + 1}]]
+  }
+  return [list $first]
+}
+
 proc write_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
@@ -64,7 +93,6 @@ proc write_stage {name} {
 }
 
 # FLOORPLAN
-set lags 16
 set utilization 0.62
 set aspect 5.0
 set centre_column 44.0
@@ -93,6 +121,7 @@ set region_top_band 12.0
 
 # POWER GRID
 set strap_pitch_m5 5.4
+set strap_offset_m5 1.5
 set strap_pitch_m6 5.4
 set strap_pitch_m8 21.6
 set strap_pitch_m9 21.6

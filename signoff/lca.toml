@@ -1,10 +1,14 @@
 include = "signoff/lca.limits.toml"
 design = "design.json"
 
+# A finished layout can be judged from a copy: signoff run ... -D layout=build/copy
+[vars]
+layout = "build/lca"
+
 [files]
-synth = "build/lca/synth.v"
-def = "build/lca/final.def"
-gds = "build/lca/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
