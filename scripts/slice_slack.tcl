@@ -25,25 +25,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # REGISTERS BY NAME
-proc cells_named {pattern} {
-  set found {}
-  foreach cell [get_cells *] {
-    if {[string match $pattern [string map {\\ ""} [get_full_name $cell]]]} {
-      lappend found $cell
-    }
-  }
-  return $found
-}
-
-set all_cells [get_cells *]
 set adv {}
 set sample {}
 set slice_regs [dict create]
-foreach cell $all_cells {
+foreach cell [all_registers -cells] {
   set name [string map {\\ ""} [get_full_name $cell]]
-  if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-    continue
-  }
   if {[string match "u_input.bc_adv*" $name]} {
     lappend adv $cell
   } elseif {[string match "u_input.bc_sample*" $name]} {
