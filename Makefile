@@ -6,14 +6,17 @@ LAGS := $(shell sed -n 's/^ *parameter int LAGS = \([0-9]*\).*/\1/p' rtl/lca.sv)
 SETTINGS := flow/settings.tcl
 BACKEND := flow/backend_settings.tcl
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 
 comma := ,
 
-.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices irdrop layout-check signoff ci clean FORCE
 all: final
 
 # A stage runs again when the content of its inputs changes. Each stage keeps the md5 sums of
-# its inputs in a stamp file, which is rewritten only when a sum differs.
+# its inputs in a stamp file, which is rewritten only when a sum differs. A layout stage reads
+# the previous stage's database, which holds what its DEF does not (dont-touch, non-default
+# rules), so the stamp sums the database.
 define stamp
 $(BUILD)/$(1).sums: FORCE | $(3)
 	@mkdir -p $(BUILD)
@@ -23,12 +26,12 @@ endef
 
 $(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk))
 $(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FUNC_SDC) $(SETTINGS) flow/floorplan.tcl,$(BUILD)/synth.v))
-$(eval $(call stamp,pdn,$(BUILD)/floorplan.def $(SETTINGS) flow/pdn.tcl,$(BUILD)/floorplan.def))
-$(eval $(call stamp,place,$(BUILD)/pdn.def $(FUNC_SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl,$(BUILD)/pdn.def))
-$(eval $(call stamp,cts,$(BUILD)/place.def $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/cts.tcl,$(BUILD)/place.def))
-$(eval $(call stamp,route,$(BUILD)/cts.def $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/route.tcl,$(BUILD)/cts.def))
-$(eval $(call stamp,eco,$(BUILD)/route.def $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/eco.tcl,$(BUILD)/route.def))
-$(eval $(call stamp,final,$(BUILD)/eco.def $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/final.tcl,$(BUILD)/eco.def))
+$(eval $(call stamp,pdn,$(BUILD)/floorplan.odb $(SETTINGS) flow/pdn.tcl,$(BUILD)/floorplan.def))
+$(eval $(call stamp,place,$(BUILD)/pdn.odb $(FUNC_SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl,$(BUILD)/pdn.def))
+$(eval $(call stamp,cts,$(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/cts.tcl,$(BUILD)/place.def))
+$(eval $(call stamp,route,$(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/route.tcl,$(BUILD)/cts.def))
+$(eval $(call stamp,eco,$(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/eco.tcl,$(BUILD)/route.def))
+$(eval $(call stamp,final,$(BUILD)/eco.odb $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/final.tcl,$(BUILD)/eco.def))
 $(eval $(call stamp,gds,$(BUILD)/final.def flow/gds_merge.py,$(BUILD)/final.def))
 $(eval $(call stamp,picture,$(BUILD)/final.def flow/picture.tcl,$(BUILD)/final.def))
 
@@ -92,6 +95,34 @@ slvt: $(BUILD)/final.def
 
 scan-sim: $(BUILD)/final.def
 	THREADS=$(CHECK_THREADS) $(SCAN_SIM_RUN) $(BUILD)/scan $(BUILD)/final.v
+
+# Broadcast slack per slice at SS, with the parasitics that sign-off extracted from the final
+# layout; it fails where that extraction is missing or older than the layout.
+SLICES_SPEF ?= build/signoff/lca/parasitics/SS.spef
+slices: $(BUILD)/final.def
+	@test -f $(SLICES_SPEF) -a $(SLICES_SPEF) -nt $(BUILD)/final.def || { echo "FAIL no extraction of the final layout at $(SLICES_SPEF)"; exit 1; }
+	LAYOUT_DEF=$(BUILD)/final.def SPEF=$(SLICES_SPEF) REPORT=$(BUILD)/slices.txt $(OPENROAD) scripts/slice_slack.tcl > $(BUILD)/slices.log 2>&1; \
+	  status=$$?; cat $(BUILD)/slices.txt; exit $$status
+
+# Static drop at 2.5 mW a bank with the workload's activity
+irdrop: $(BUILD)/final.def
+	$(STREAM) scripts/workload_activity.py $(BUILD)/activity $(BUILD)/synth_registers.tsv $(BUILD)/activity.tcl > $(BUILD)/activity.log 2>&1
+	LAYOUT_DEF=$(BUILD)/final.def ACTIVITY=$(BUILD)/activity.tcl OUT_DIR=$(BUILD)/irdrop $(OPENROAD) scripts/ir_drop.tcl > $(BUILD)/irdrop.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(BUILD)/irdrop.log | tail -20; exit $$status
+
+layout-check: $(BUILD)/final.def
+	LAYOUT_DEF=$(BUILD)/final.def STAGE=route LAGS=$(LAGS) $(OPENROAD) scripts/check_layout.tcl
+
+# SIGN-OFF
+# The command judges the final layout; the own checks cover what it does not measure. Every
+# step runs, and the target fails if any of them failed.
+OWN_CHECKS := layout-check slices slvt scan-sim xcheck equiv irdrop
+signoff: SHELL := /bin/bash
+signoff: final
+	@failed=0; \
+	$(SIGNOFF) run signoff/lca.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; done; \
+	exit $$failed
 
 # LANDING CHECKS
 # Each check counts as one test, and the last line gives the totals. A routed figure that misses

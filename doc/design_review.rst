@@ -25,7 +25,7 @@ column names the bench run or flow step that covers each case.
      - serious
      - A two-entry output stage whose valid and select flops use
        ``out_ready`` directly. The buffer pops on the registered copy.
-     - bench run test=stalls
+     - bench run test=ready
    * - R2
      - Four channels end gates in consecutive cycles on a last shot. Updates
        started two cycles apart reloaded the result chains while six of the
@@ -36,7 +36,7 @@ column names the bench run or flow step that covers each case.
        ``max(P, 4)`` cycles after the previous last-shot update. The
        specification bounds the start of the fourth update below the time
        any channel needs to end another gate.
-     - bench run test=four_channels
+     - bench run test=gates
    * - R3
      - The sample enable also froze the bank datapath and the result chains.
        At 93% valid about one update in eight wrote a stale sum, chain shifts
@@ -46,7 +46,7 @@ column names the bench run or flow step that covers each case.
      - The enable qualifies only S0 to S4 and the taps. The bank datapath and
        the chains follow the sequencer's commands with valid bits of their
        own.
-     - bench run test=input_stop, bench run test=workload
+     - bench runs test=gaps (seeds 6 and 7), bench run test=workload
    * - R4
      - A status clear raced the snapshot. A saturation 5 ns before
        ``ring_upd`` missed the loaded status and was erased by the clear in
@@ -54,7 +54,7 @@ column names the bench run or flow step that covers each case.
      - serious
      - Flags clear by mask, one bit per flag, so the host clears only what it
        has read. An event in the same cycle as its clear wins.
-     - bench run test=ring
+     - bench run test=saturate
    * - R5
      - A shot cut short after gate 61 of 64 left gates 62 and 63 unwritten.
        The next shot added whatever the bank held, stale or unknown, and no
@@ -63,7 +63,7 @@ column names the bench run or flow step that covers each case.
      - A written bit per ``{channel, gate}``, cleared at the first shot of an
        integration. An unwritten entry reads as zero, and a shot cut short
        sets ``cut_short``.
-     - bench run test=cut_short
+     - bench run test=burst (short first shot), bench runs test=reset (core reset mid-integration)
    * - R6
      - With Gray pointers of ``$clog2(depth)`` bits, four pushes without a
        pop made the write pointer equal the read pointer. The FIFO looked
@@ -126,7 +126,7 @@ column names the bench run or flow step that covers each case.
      - The written bit is read and set in sample order when the gate end is
        queued, and the queue entry carries the value read. The update uses
        that value, not the live bit.
-     - bench run test=requeue
+     - bench run test=gates
    * - S2
      - ``ring_rst_n`` falls alone just before a ``clk`` edge. Its copy in the
        core clears only some bits of the FIFO's read pointer on that edge
@@ -138,7 +138,7 @@ column names the bench run or flow step that covers each case.
        without an asynchronous clear, so it acts on that domain's clock edge.
        A hold/clear handshake stops the crossing, and each side clears its
        pointers and toggles only after the other has stopped using it.
-     - bench run test=resets, the crossing check of the sign-off command,
+     - bench runs test=reset and test=reset_sweep, the crossing check of the sign-off command,
        and the structure of ``lca_ring`` (reset copies in synchronizers
        without asynchronous clear)
    * - S3
@@ -161,10 +161,10 @@ column names the bench run or flow step that covers each case.
      - An update that arrives while the crossing is held is rejected and
        sets ``update_lost``, which lives in the ring domain and is not
        cleared by the crossing reset.
-     - bench run test=resets
+     - bench runs test=reset
 
 Two points that the plan had left open are now settled in the
 specification. A phasor written in the same cycle as its channel's shot start
 applies to that shot. Each reset lasts at least 4 ring periods, so that both
-ends of every crossing are reset, and bench run test=resets covers it at that
+ends of every crossing are reset, and bench runs test=reset cover it at that
 length, alone and together.

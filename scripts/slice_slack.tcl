@@ -1,6 +1,8 @@
 # Worst setup slack at SS, per slice, of the broadcast enable (bc_adv) and the broadcast sample
-# (bc_sample) into the slice's registers. Environment: LAYOUT_DEF, and SPEF for extracted
-# parasitics (else placement estimates), SDC (default constraints/func.sdc), REPORT.
+# (bc_sample) into the slice's registers. Environment: LAYOUT_DEF; SPEF for extracted parasitics,
+# else placement estimates; SDC (default constraints/func.sdc); REPORT. On the final layout SPEF is
+# the sign-off run's SS extraction, since the kit's own extraction rules read about 130 ps more
+# optimistic on these paths.
 
 source flow/settings.tcl
 read_lef $tech_lef
