@@ -10,7 +10,7 @@ SHIFT_SDC := constraints/shift.sdc
 
 comma := ,
 
-.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices irdrop layout-check signoff ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices irdrop layout-check signoff handoff ci clean FORCE
 all: final
 
 # A stage runs again when the content of its inputs changes. Each stage keeps the md5 sums of
@@ -79,6 +79,19 @@ $(BUILD)/final.gds: $(BUILD)/gds.sums
 
 $(BUILD)/final.png: $(BUILD)/picture.sums
 	BUILD_DIR=$(BUILD) $(DRAW) -log $(BUILD)/picture.log flow/picture.tcl > /dev/null
+
+# HAND-OFF VIEWS
+# The views carry sign-off's extraction of the final layout, so sign-off runs on the layout
+# first. The rule fails where that extraction is missing or older than the layout.
+HANDOFF_SPEF ?= build/signoff/lca/parasitics
+$(eval $(call stamp,handoff,$(BUILD)/final.odb $(BUILD)/final.v $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/handoff.tcl flow/handoff_corner.tcl $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/FF.spef,$(BUILD)/final.def))
+
+handoff: final $(BUILD)/handoff/lca_ff.lib
+$(BUILD)/handoff/lca_ff.lib: $(BUILD)/handoff.sums
+	@for corner in SS FF; do test $(HANDOFF_SPEF)/$$corner.spef -nt $(BUILD)/final.def || { echo "FAIL no extraction of the final layout at $(HANDOFF_SPEF)/$$corner.spef"; exit 1; }; done
+	$(call layout,$(BUILD),handoff,flow/handoff.tcl) > /dev/null
+	CORNER=SS SPEF=$(HANDOFF_SPEF)/SS.spef $(call layout,$(BUILD),handoff_ss,flow/handoff_corner.tcl) > /dev/null
+	CORNER=FF SPEF=$(HANDOFF_SPEF)/FF.spef $(call layout,$(BUILD),handoff_ff,flow/handoff_corner.tcl) > /dev/null
 
 # CHECKS BESIDE SIGN-OFF
 SLVT_LIMIT ?= 28

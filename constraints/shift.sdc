@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 
 # SCAN PORTS
 set shift_outside [at_mean_arrival clk]
-set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_inputs [get_ports [concat scan_en [lmap chain {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat scan_in \[ $chain \] }]]]
 set_input_delay {*}$shift_outside -max 4000 $scan_inputs
 set_input_delay {*}$shift_outside -min 0 $scan_inputs
 set_output_delay {*}$shift_outside -max 4000 [get_ports scan_out*]
@@ -48,6 +48,10 @@ set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out]
+# Chain 0 begins with the ring's flops, so its input counts against the ring clock.
+set ring_scan_input [get_ports {scan_in[0]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_scan_input
+set_input_delay {*}$ring_outside -min 0 $ring_scan_input
 
 # RESET INPUTS
 set reset_ports [get_ports {rst_n ring_rst_n}]

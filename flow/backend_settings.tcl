@@ -67,6 +67,8 @@ set clock_max_skew 30
 set clock_sink_slew 60
 set hold_margin 5
 set ring_clock_buffer BUFx8_ASAP7_75t_L
+set ring_delay_buffer BUFx4f_ASAP7_75t_L
+set ring_delay_max_stages 30
 set bank_gate ICGx8DC_ASAP7_75t_R
 set bank_clock_levels_up 3
 set bank_clock_buffer BUFx12f_ASAP7_75t_L

@@ -186,6 +186,61 @@ foreach gate $bank_gates {
 puts "SRAM clock branches: [llength $bank_gates] gates, [llength $bank_taps] buffers"
 detailed_placement
 
+# RING CLOCK DELAY
+# In shift both clocks come from the tester in phase, and the ring's short tree would clock its
+# registers about 200 ps ahead of the core's. Hold repair would then put buffers on every path
+# across the crossings. A chain of buffers between the ring_clk pin and the ring's tree delays
+# the ring to the core's latency at the registers of the crossings, one stage at a time until
+# less than half a stage is left.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_latency {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set ring_flops [all_registers -clock ring_clk -edge_triggered -cells]
+set ring_pins [all_registers -clock ring_clk -edge_triggered -clock_pins]
+set core_clock_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  dict set core_clock_pins [get_full_name [$pin instance]] $pin
+}
+set crossing {}
+foreach cell [concat \
+    [get_fanout -from [get_pins -of_objects $ring_flops -filter "direction == output"] -endpoints_only -only_cells] \
+    [get_fanin -to [get_pins -of_objects $ring_flops -filter "direction == input"] -startpoints_only -only_cells]] {
+  set name [get_full_name $cell]
+  if {[dict exists $core_clock_pins $name]} {
+    dict set crossing $name [dict get $core_clock_pins $name]
+  }
+}
+set core_pins [dict values $crossing]
+set core_latency [mean_latency $core_pins]
+set ring_latency [mean_latency $ring_pins]
+puts [format "Crossings: %d core registers at %.1f ps, %d ring registers at %.1f ps" \
+  [llength $core_pins] $core_latency [llength $ring_pins] $ring_latency]
+
+set ring_pin_box [[$block findBTerm ring_clk] getBBox]
+set ring_delay_place [list [expr {[um [$ring_pin_box xMax]] + 2.0}] [um [$ring_pin_box yMin]]]
+set ring_delay_cells {}
+set stage_delay 0.0
+while {$core_latency - $ring_latency > $stage_delay / 2 && [llength $ring_delay_cells] < $ring_delay_max_stages} {
+  lappend ring_delay_cells [insert_buffer -net ring_clk -buffer_cell $ring_delay_buffer -location $ring_delay_place \
+    -buffer_name ring_clock_delay -net_name ring_clock_delay_net]
+  estimate_parasitics -placement
+  set latency [mean_latency $ring_pins]
+  set stage_delay [expr {$latency - $ring_latency}]
+  set ring_latency $latency
+}
+detailed_placement
+set_dont_touch $ring_delay_cells
+estimate_parasitics -placement
+puts [format "Ring clock delay: %d stages of %s, ring registers at %.1f ps, core registers at %.1f ps" \
+  [llength $ring_delay_cells] $ring_delay_buffer [mean_latency $ring_pins] [mean_latency $core_pins]]
+
 # PORT BUDGETS
 # The constraints are read again once the tree stands, so that port delays count from the
 # register nearest the mean arrival of the built tree.

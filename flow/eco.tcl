@@ -15,13 +15,15 @@ set cells_before [llength [$block getInsts]]
 extract_parasitics -for_timing
 report_stage_timing
 set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [expr {[sta::worst_slack_cmd min] - [sta::time_ui_sta $hold_margin]}]
+set hold_slack [sta::worst_slack_cmd min]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "Before the ECO: setup %.1f ps, hold %.1f ps over the margin, %d slew or load violations" \
+puts [format "Before the ECO: setup %.1f ps, hold %.1f ps, %d slew or load violations" \
   [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $limit_violations]
 
 # ECO
-# Only a miss starts a round, since every detailed route reruns the router's first passes.
+# Only a miss starts a round, since every detailed route reruns the router's first passes. Hold
+# on the extracted wires counts from zero here: the margin serves the repairs on estimated wires,
+# and a round started for an endpoint a picosecond inside it put in over 300 hold buffers.
 if {$setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0} {
   global_route -start_incremental
   if {$limit_violations > 0} {

@@ -154,7 +154,7 @@ set_io_pin_constraint -pin_names [get_ports ring_out] -region right:$side_span
 # The M5 supply straps of the grid reach the north and south edges. Pins on M5 there keep clear
 # of each strap pair, since a pin beside a strap end breaks the spacing rules.
 set strap_exclusions {}
-for {set x $strap_offset_m5} {$x < $core_width} {set x [expr {$x + $strap_pitch_m5}]} {
+for {set x [strap_offset_m5]} {$x < $core_width} {set x [expr {$x + $strap_pitch_m5}]} {
   foreach edge {top bottom} {
     lappend strap_exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {$x - 0.25}] [expr {$x + 0.45}]]
   }

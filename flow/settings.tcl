@@ -120,9 +120,24 @@ set place_density 0.70
 set region_top_band 12.0
 
 # POWER GRID
-set strap_pitch_m5 5.4
-set strap_offset_m5 1.5
+set strap_pitch_m5 2.7
+set strap_width_m5 0.12
+set strap_spacing_m5 0.072
 set strap_pitch_m6 5.4
-set strap_pitch_m8 21.6
-set strap_pitch_m9 21.6
+set strap_pitch_m7 10.8
+set strap_offset_m7 2.0
+set strap_width_m7 0.544
+set strap_pitch_m8 10.8
+set strap_pitch_m9 10.8
 set strap_pitch_sram 4.32
+
+# The M5 pairs are centred across the core. At a pitch of 2.7 um a pair at a fixed offset can
+# land on the east or west edge, beside the M4 pins there, and break the spacing rules.
+proc strap_offset_m5 {} {
+  global strap_pitch_m5 strap_width_m5 strap_spacing_m5
+  set block [ord::get_db_block]
+  set width [expr {[[$block getCoreArea] dx] / double([$block getDbUnitsPerMicron])}]
+  set pair [expr {2 * $strap_width_m5 + $strap_spacing_m5}]
+  set span [expr {floor(($width - $pair) / $strap_pitch_m5) * $strap_pitch_m5 + $pair}]
+  return [expr {floor(($width - $span) / 2 * 1000) / 1000}]
+}
