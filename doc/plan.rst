@@ -541,6 +541,15 @@ of run 04, where one buffer at the tap drove up to about 100 um of wire and
 the far banks' gates saw edges of up to 79 ps at SS. ``ring_clk`` has a tree
 of its own by the west edge.
 
+In shift mode both clocks come from the tester in phase and are timed
+together, so the ring tree must arrive with the core tree at the crossings.
+Built alone it arrived about 200 ps early, and shift-mode hold repair put
+1,543 buffers on the crossing paths. The clock-tree script now finds the
+crossing registers by a timing query, measures both latencies and adds BUFx4f
+stages at the ``ring_clk`` pin until less than half a stage is left (12 in
+run 07). The mean arrivals at SS are then 326.4 ps for ``clk`` and 326.0 ps
+for ``ring_clk``, and 592 hold buffers remain in the whole block.
+
 =============================================  ===========================
 figure (run 04, after the tree)                value
 =============================================  ===========================
@@ -560,19 +569,27 @@ Power grid
 layer    use
 =======  =================================================================
 M1, M2   standard cell rails
-M5       vertical straps at a 5.4 um pitch, and over each SRAM at 4.32 um
+M5       vertical straps at a 2.7 um pitch, and over each SRAM at 4.32 um
          to reach its M4 supply stripes
 M6       horizontal straps at a 5.4 um pitch
-M7       power vias only, so the layer stays free for signals
-M8, M9   mesh at a 21.6 um pitch, each M8 strap over an M6 strap of its
-         net, with the block's supply pins on M9
+M7       vertical straps, 0.544 um wide every 10.8 um, joined to M6 and M8
+         only where they cross
+M8, M9   mesh at a 10.8 um pitch, with the block's supply pins on M9
+         (39 a net)
 =======  =================================================================
 
-The strap pitches come from our own static-drop run at 2% per rail with
-2.5 mW per SRAM. The kit's SRAM Liberty charges energy on every clock edge
-whether the bank is accessed or not, so an ungated bank would draw about
-4.2 mW. Each bank's clock is therefore gated in ``lca_sram`` by its
-registered access enable.
+The strap pitches come from our own static-drop run (``make irdrop``) at 2%
+per rail with 2.5 mW per SRAM and the workload's activity. The first grid,
+with M5 at 5.4 um and the M8/M9 mesh at 21.6 um fed at 20 pins a net, dropped
+3.9% on VDD and 4.6% on VSS, most of it in the mesh and at the north end of
+the centre column, where ``lca_input`` and ``lca_seq`` sit. The grid above
+drops 0.90% and 1.00% on the final layout of run 07. The first grid also had
+no M7 straps, and joining each M6 strap to the M8 strap above it left M7 bars
+that broke the M7 width rule, so the M7 straps serve both ends.
+
+The kit's SRAM Liberty charges energy on every clock edge whether the bank is
+accessed or not, so an ungated bank would draw about 4.2 mW. Each bank's clock
+is therefore gated in ``lca_sram`` by its registered access enable.
 
 Budgets
 -------
