@@ -753,6 +753,36 @@ module lca_tb;
     drain();
     $display("two channels ending gates 1 to 12 cycles apart: sums checked");
     check_status("gate ends close together");
+
+    // The last of four close gate ends waits longest for its update, in every queue place, while its channel
+    // runs on at full rate toward its next gate end.
+    configure(0, 32, 1, 1, 12);
+    for (int align = 0; align < 4; align++)
+      for (int gap = 0; gap < 8; gap++)
+        fourth_gate_end_waits(align, gap);
+    idle_inputs();
+    drain();
+    check_status("fourth of four close gate ends");
+  endtask
+
+  // Channels 0 to 2 end a gate in consecutive cycles and channel 3 ends one gap cycles later, then 32 samples
+  // after that once more. Gate ends of channel 0 alone first move the queue on by align places.
+  task automatic fourth_gate_end_waits(int align, int gap);
+    for (int a = 0; a < align; a++)
+      for (int n = 0; n < 32; n++)
+        present_sample(0, n);
+    for (int n = 0; n < 31; n++)
+      for (int c = 0; c < CHANNELS; c++)
+        present_sample(c, n);
+    for (int c = 0; c < 3; c++)
+      present_sample(c, 31);
+    repeat (gap)
+      idle_inputs();
+    present_sample(3, 31);
+    for (int n = 0; n < 32; n++)
+      present_sample(3, n);
+    repeat (40)
+      idle_inputs();
   endtask
 
   // Channel first ends gate 0 on an idle queue and keeps sampling at full rate, and another channel
@@ -1093,6 +1123,22 @@ module lca_tb;
       join
       check_status($sformatf("ring reset %0d during an integration, after %0d words", round, 4 + round));
     end
+
+    // A word held in the buffer by a stopped core clock meets a ring reset on an idle ring. The reset empties the
+    // buffer at both ends, so the bad length in that word must never reach the core as a config error.
+    @(negedge clk);
+    clk_paused = 1;
+    ring_access(make_word(1, 0, 3, 4, 3, 12), 1, old);
+    wait_ring(2);
+    fork
+      ring_reset(45.0);
+      begin
+        wait (!ring_rst_n);
+        #0.1;
+        clk_paused = 0;
+      end
+    join
+    check_status("ring reset with a word held behind a stopped core clock");
   endtask
 
   task automatic test_reset();
