@@ -76,7 +76,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set latch [odb::dbInst_create $block $latch_master scan_lockup_0]
     [$latch findITerm CLK] connect $ring_clock_net
     [$latch findITerm D] connect $previous
-    set previous [odb::dbNet_create $block scan_lockup_0]
+    set previous [odb::dbNet_create $block scan_lockup_0_net]
     [$latch findITerm Q] connect $previous
     $latch setLocation {*}[[lindex $ring_order end] getLocation]
     $latch setPlacementStatus PLACED

@@ -1,0 +1,81 @@
+Runs
+====
+
+One row a run. Slack is at SS for setup and at FF for hold unless noted, in
+ps, from the flow's own timing up to run 04 and from the sign-off command
+from run 05 on. Area is the standard-cell area in um2 (the 15 or 16 banks
+add 702 um2 each). Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LAGS
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - 01 first placement
+     - 16
+     - placement
+     - +10.2 (ideal clock)
+     - 0
+     -
+     -
+     -
+     - 89,521
+     - 14,504
+   * - 02 first clock tree and route
+     - 16
+     - global route, stopped
+     - -1.0
+     - -1.0
+     - +4.2
+     - 21% of the die
+     -
+     - 90,470
+     -
+   * - 03 sizing
+     - 13 to 16
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 66,042 to 73,723
+     -
+   * - 04 first route at LAGS 15
+     - 15
+     - GDS
+     - +15.5
+     - 0
+     - +8.6
+     - 0
+     - 0 (router)
+     - 75,186
+     - 11,904
+   * - 05 first whole sign-off
+     - 15
+     - sign-off
+     - +22.9
+     - 0
+     - -110.2 (shift, SS)
+     - 0
+     - 7 (M7.W.2)
+     - 75,186
+     - 11,904
+   * - 06 own checks
+     - 15
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
