@@ -9,7 +9,13 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(LAYOUT_DEF)
 
-set lags [expr {[info exists ::env(LAGS)] ? $::env(LAGS) : 16}]
+if {[info exists ::env(LAGS)]} {
+  set lags $::env(LAGS)
+} else {
+  set file [open rtl/lca.sv]
+  regexp {parameter int LAGS = (\d+)} [read $file] -> lags
+  close $file
+}
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -172,24 +178,24 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$misplaced == 0 && $counted > 0}] pin_sides "$misplaced of $counted signal pins off their edge"
 
 # ROUTING LAYERS
+# Signal wiring is read from the DEF's NETS section, where each route segment names its layer.
 set high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia]} {
-      set layer [[$shape getTechLayer] getName]
+set file [open $::env(LAYOUT_DEF)]
+set in_nets 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) +(M[0-9]+|Pad)\y} $line] {
       if {$layer in {M8 M9 Pad}} {
         incr high
       }
     }
   }
 }
+close $file
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
