@@ -226,3 +226,16 @@ of it, which serves every corner. Our constraints derate it by 10% (0.90 early,
 the banks rest on that assumption. The kit has no layout of the SRAM either,
 so ``final.gds`` holds each bank as its abstract, and the top's stream and its
 checks see those cells as black boxes.
+
+Output drain
+------------
+
+The block never waits for the estimator. A last shot sends 8 words for each
+gate end into an 8-word buffer and a two-word output stage, and a word that
+finds the buffer full is dropped and sets ``overflow``. With all four
+channels ending gates together at a gate length of 32, the bench saw drops
+with ``out_ready`` high in 92% of cycles at random, and none at 85% with two
+channels or with the 1, 1, 0, 1, 1 pattern. The estimator should hold
+``out_ready`` high while the block's gate ends cluster, or space the
+channels' shot starts.
+

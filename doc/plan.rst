@@ -629,3 +629,12 @@ and one hold ECO, run 04 had +15.5 ps of setup slack at SS and +8.6 ps of
 hold slack at FF, with no router violations. The per-slice report gives the
 worst setup slack at SS on the enable and on the broadcast sample of every
 slice, and each must be non-negative.
+
+RTL freeze
+----------
+
+We froze the RTL once the whole sign-off of run 07 passed with no RTL change
+called for. The RTL files are those of commit 7cdabe2, unchanged since. The
+frozen outline is a die and core of 420.282 x 84.24 um (the core fills the
+die), 62.0% utilization at the floorplan and ``LAGS`` = 15. A later RTL
+change needs a reason from a report, a review or a failing test.

@@ -8,4 +8,4 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $build_dir/final.def
-save_image -width 2400 $build_dir/final.png
+save_image -width 1200 $build_dir/final.png

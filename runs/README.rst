@@ -79,3 +79,13 @@ add 702 um2 each). Each run has a record beside this table.
      -
      -
      -
+   * - 07 sized grid, sign-off
+     - 15
+     - SIGNOFF PASS
+     - +22.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 75,100
+     - 11,878
