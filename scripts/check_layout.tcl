@@ -1,4 +1,3 @@
-# Usage: openroad -exit -no_init scripts/check_layout.tcl  (env: LAYOUT_DEF, LAGS, STAGE)
 # STAGE is floorplan, place or route; the utilization bar applies to the floorplan only.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
