@@ -74,3 +74,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_msps"
 min = 1394
+
+# OUTLINE, fixed at RTL freeze: 420.282 x 84.24 um, 5:1 from 62% utilization at LAGS = 15
+[[goal]]
+figure = "die_area_um2"
+min = 35404
+max = 35405
