@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tools/equiv.sh OUT_DIR NETLIST STAGES_DIR RTL_FILES...
 set -euo pipefail
 
 out_dir=$1

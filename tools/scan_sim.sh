@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tools/scan_sim.sh OUT_DIR NETLIST
 set -uo pipefail
 
 out_dir=$1

@@ -1,25 +1,28 @@
-# Tools of each step, and their options
 THREADS ?= 8
 
+# SYNTHESIS
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3)
 
+# PLACE AND ROUTE
 PNR := laypnr
 PNR_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
 layout = BUILD_DIR=$(1) $(PNR) $(PNR_FLAGS) -log $(1)/$(2).log $(3)
 
+# SIMULATION AND EQUIVALENCE
 SIM := poppy
 EQUIV := eqcheck
 
-# Open tools: the stream, the layout picture and checks
+# OPEN TOOLS
+# The place-and-route tool accepts save_image and draws nothing, so the picture is drawn here.
 STREAM := python3
-OPENROAD := openroad -exit -no_init -no_splash
-DRAW := QT_QPA_PLATFORM=offscreen $(OPENROAD)
+DRAW := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 SIGNOFF := signoff
 
-# Checks beside sign-off
+# CHECKS BESIDE SIGN-OFF
 CHECK_THREADS ?= 4
+PNR_CHECK := $(PNR) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 EQUIV_RUN := tools/equiv.sh
 XCHECK_RUN := tools/xcheck.sh
 SCAN_SIM_RUN := tools/scan_sim.sh

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tools/xcheck.sh OUT_DIR NETLIST RTL_FILES...
 set -uo pipefail
 
 out_dir=$1
