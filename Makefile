@@ -103,8 +103,8 @@ xcheck: $(BUILD)/synth.v
 	THREADS=$(CHECK_THREADS) $(XCHECK_RUN) $(BUILD)/xcheck $(BUILD)/synth.v $(RTL)
 
 slvt: $(BUILD)/final.def
-	@LAYOUT_DEF=$(BUILD)/final.def SLVT_LIMIT=$(SLVT_LIMIT) $(OPENROAD) scripts/slvt_share.tcl > $(BUILD)/slvt.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(BUILD)/slvt.log | tee $(BUILD)/slvt.txt; exit $$status
+	@LAYOUT_DEF=$(BUILD)/final.def SLVT_LIMIT=$(SLVT_LIMIT) $(PNR_CHECK) scripts/slvt_share.tcl > $(BUILD)/slvt.log 2>&1; \
+	  status=$$?; grep -v -e '^\[INFO' -e 'generated-by' $(BUILD)/slvt.log | tee $(BUILD)/slvt.txt; exit $$status
 
 scan-sim: $(BUILD)/final.def
 	THREADS=$(CHECK_THREADS) $(SCAN_SIM_RUN) $(BUILD)/scan $(BUILD)/final.v
@@ -114,17 +114,17 @@ scan-sim: $(BUILD)/final.def
 SLICES_SPEF ?= build/signoff/lca/parasitics/SS.spef
 slices: $(BUILD)/final.def
 	@test -f $(SLICES_SPEF) -a $(SLICES_SPEF) -nt $(BUILD)/final.def || { echo "FAIL no extraction of the final layout at $(SLICES_SPEF)"; exit 1; }
-	LAYOUT_DEF=$(BUILD)/final.def SPEF=$(SLICES_SPEF) REPORT=$(BUILD)/slices.txt $(OPENROAD) scripts/slice_slack.tcl > $(BUILD)/slices.log 2>&1; \
+	LAYOUT_DEF=$(BUILD)/final.def SPEF=$(SLICES_SPEF) REPORT=$(BUILD)/slices.txt $(PNR_CHECK) scripts/slice_slack.tcl > $(BUILD)/slices.log 2>&1; \
 	  status=$$?; cat $(BUILD)/slices.txt; exit $$status
 
 # Static drop at 2.5 mW a bank with the workload's activity
 irdrop: $(BUILD)/final.def
 	$(STREAM) scripts/workload_activity.py $(BUILD)/activity $(BUILD)/synth_registers.tsv $(BUILD)/activity.tcl > $(BUILD)/activity.log 2>&1
-	LAYOUT_DEF=$(BUILD)/final.def ACTIVITY=$(BUILD)/activity.tcl OUT_DIR=$(BUILD)/irdrop $(OPENROAD) scripts/ir_drop.tcl > $(BUILD)/irdrop.log 2>&1; \
+	LAYOUT_DEF=$(BUILD)/final.def ACTIVITY=$(BUILD)/activity.tcl OUT_DIR=$(BUILD)/irdrop $(PNR_CHECK) scripts/ir_drop.tcl > $(BUILD)/irdrop.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(BUILD)/irdrop.log | tail -20; exit $$status
 
 layout-check: $(BUILD)/final.def
-	LAYOUT_DEF=$(BUILD)/final.def STAGE=route LAGS=$(LAGS) $(OPENROAD) scripts/check_layout.tcl
+	LAYOUT_DEF=$(BUILD)/final.def STAGE=route LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl
 
 # SIGN-OFF
 # The command judges the final layout; the own checks cover what it does not measure. Every
@@ -152,7 +152,7 @@ ci_test = if ( $(2) ) > $(CI)/$(1).log 2>&1; then echo pass >> $(CI)/results; ec
 signoff_partial = $(SIGNOFF) run signoff/lca.toml $(1) --out build/signoff/$(2) > $(CI)/$(2).out 2>&1; \
   cat $(CI)/$(2).out; grep -q '^SIGNOFF PARTIAL' $(CI)/$(2).out && ! grep -q '^FAIL' $(CI)/$(2).out
 
-check_layout = LAYOUT_DEF=$(1) STAGE=$(2) LAGS=$(LAGS) $(OPENROAD) scripts/check_layout.tcl
+check_layout = LAYOUT_DEF=$(1) STAGE=$(2) LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl
 
 ROUTE_MISSES = $(MAKE) route && misses=0 && while read figure value; do \
     case $$figure in \
@@ -172,7 +172,7 @@ BAD_PLACE = sed '/gen_slice\\\[1\\\]\.u_slice\.u_sram\.u_ram fakeram_256x64/s/ )
   && ! $(call check_layout,$(CI)/bad_place.def,place) > $(CI)/bad_place.out 2>&1; \
   cat $(CI)/bad_place.out; grep -q '^FAIL macro_orientation' $(CI)/bad_place.out
 
-BAD_SLVT = ! LAYOUT_DEF=$(BUILD)/final.def SLVT_LIMIT=1 $(OPENROAD) scripts/slvt_share.tcl > $(CI)/bad_slvt.out 2>&1; \
+BAD_SLVT = ! LAYOUT_DEF=$(BUILD)/final.def SLVT_LIMIT=1 $(PNR_CHECK) scripts/slvt_share.tcl > $(CI)/bad_slvt.out 2>&1; \
   grep -q '^FAIL slvt_share' $(CI)/bad_slvt.out
 
 ci: SHELL := /bin/bash

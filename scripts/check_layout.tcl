@@ -1,5 +1,3 @@
-# STAGE is floorplan, place or route; the utilization bar applies to the floorplan only.
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
@@ -61,6 +59,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# The planned utilization holds at the floorplan. Repair and the trees add to it later.
 if {$stage eq "floorplan"} {
   verdict [expr {abs($utilization - 62.0) <= 1.5}] utilization [format "%.1f%% at the floorplan (62%% planned)" $utilization]
 } else {

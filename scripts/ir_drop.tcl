@@ -1,7 +1,3 @@
-# Static drop of VDD and VSS at TT. Environment: LAYOUT_DEF, SPEF (else placement estimates),
-# SDC (default constraints/func.sdc), ACTIVITY (a Tcl file of set_power_activity lines, else
-# default toggle rates), SRAM_MW (default from signoff/lca.limits.toml), OUT_DIR.
-
 source flow/settings.tcl
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "."}]
 file mkdir $out_dir

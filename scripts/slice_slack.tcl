@@ -1,9 +1,3 @@
-# Worst setup slack at SS, per slice, of the broadcast enable (bc_adv) and the broadcast sample
-# (bc_sample) into the slice's registers. Environment: LAYOUT_DEF; SPEF for extracted parasitics,
-# else placement estimates; SDC (default constraints/func.sdc); REPORT. On the final layout SPEF is
-# the sign-off run's SS extraction, since the kit's own extraction rules read about 130 ps more
-# optimistic on these paths.
-
 source flow/settings.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -18,6 +12,8 @@ set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 set ::clock_tree_built 1
 read_timing $sdc
 set_propagated_clock [all_clocks]
+# On the final layout SPEF is sign-off's SS extraction. The kit's own extraction rules read
+# about 130 ps more optimistic on the broadcast paths.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"

@@ -1,5 +1,3 @@
-# Usage: openroad -exit -no_init scripts/slvt_share.tcl  (env: LAYOUT_DEF, SLVT_LIMIT in percent, 28 by default)
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {

@@ -1,8 +1,3 @@
-"""Register and port activity of the bench's workload run, mapped onto a synthesized netlist.
-
-Usage: python3 scripts/workload_activity.py BUILD_DIR REGISTERS_TSV OUT_TCL
-"""
-
 import json
 import re
 import subprocess
