@@ -10,7 +10,7 @@ SHIFT_SDC := constraints/shift.sdc
 
 comma := ,
 
-.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices irdrop layout-check signoff handoff ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices irdrop layout-check signoff handoff handoff-timing ci clean FORCE
 all: final
 
 # A stage runs again when the content of its inputs changes. Each stage keeps the md5 sums of
@@ -82,16 +82,70 @@ $(BUILD)/final.png: $(BUILD)/picture.sums
 
 # HAND-OFF VIEWS
 # The views carry sign-off's extraction of the final layout, so sign-off runs on the layout
-# first. The rule fails where that extraction is missing or older than the layout.
+# first. The rule fails where that extraction is missing or older than the layout, or where
+# sign-off's report is of another layout.
+HANDOFF := $(BUILD)/handoff
 HANDOFF_SPEF ?= build/signoff/lca/parasitics
-$(eval $(call stamp,handoff,$(BUILD)/final.odb $(BUILD)/final.v $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/handoff.tcl flow/handoff_corner.tcl $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/FF.spef,$(BUILD)/final.def))
+# RUN names the run in the generated notes, for example RUN=09
+RUN ?=
+SIGNOFF_REPORT ?= build/signoff/lca/report.json
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss ff,lca_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS := lca.gds lca.lef lca.v lca_ss.lib lca_ff.lib lca_ss.spef lca_ff.spef $(HANDOFF_SDC)
+$(eval $(call stamp,handoff,$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_corner.tcl scripts/handoff_doc.py $(TIMING_HOOK) $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/FF.spef $(SIGNOFF_REPORT),$(BUILD)/final.def))
 
-handoff: final $(BUILD)/handoff/lca_ff.lib
-$(BUILD)/handoff/lca_ff.lib: $(BUILD)/handoff.sums
+SIGNOFF_OF_LAYOUT = grep -q "\"$(BUILD)/final.def\": \"$$(sha256sum $(BUILD)/final.def | cut -d' ' -f1)\"" $(SIGNOFF_REPORT) \
+  || { echo "FAIL $(SIGNOFF_REPORT) is not sign-off's report on $(BUILD)/final.def"; exit 1; }
+
+handoff: final $(HANDOFF)/lca_ff.lib
+	@for view in $(HANDOFF_VIEWS:%=$(HANDOFF)/%) doc/handoff_timing.rst; do \
+	  test $$view -nt $(BUILD)/final.odb -a $$view -nt $(BUILD)/final.gds || { echo "FAIL $$view is missing or older than the layout"; exit 1; }; \
+	done
+	@$(HANDOFF_TIMING)
+	@$(HANDOFF_BAD)
+
+# The FF model stands for all views, and a failure in the steps after it removes it again.
+$(HANDOFF)/lca_ff.lib: $(BUILD)/handoff.sums
 	@for corner in SS FF; do test $(HANDOFF_SPEF)/$$corner.spef -nt $(BUILD)/final.def || { echo "FAIL no extraction of the final layout at $(HANDOFF_SPEF)/$$corner.spef"; exit 1; }; done
+	@$(SIGNOFF_OF_LAYOUT)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/lca.gds
+	cp $(HANDOFF_SPEF)/SS.spef $(HANDOFF)/lca_ss.spef
+	cp $(HANDOFF_SPEF)/FF.spef $(HANDOFF)/lca_ff.spef
 	$(call layout,$(BUILD),handoff,flow/handoff.tcl) > /dev/null
-	CORNER=SS SPEF=$(HANDOFF_SPEF)/SS.spef $(call layout,$(BUILD),handoff_ss,flow/handoff_corner.tcl) > /dev/null
-	CORNER=FF SPEF=$(HANDOFF_SPEF)/FF.spef $(call layout,$(BUILD),handoff_ff,flow/handoff_corner.tcl) > /dev/null
+	for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner TIMING_HOOK=$(TIMING_HOOK) $(call layout,$(BUILD),handoff_sdc_$${mode}_$$corner,flow/handoff_sdc.tcl) > /dev/null || exit 1; \
+	done; done
+	CORNER=SS TIMING_HOOK=$(TIMING_HOOK) $(call layout,$(BUILD),handoff_ss,flow/handoff_corner.tcl) > /dev/null
+	CORNER=FF TIMING_HOOK=$(TIMING_HOOK) $(call layout,$(BUILD),handoff_ff,flow/handoff_corner.tcl) > /dev/null || { rm -f $@; exit 1; }
+	RUN=$(RUN) $(STREAM) scripts/handoff_doc.py $(BUILD)/final.odb $(SIGNOFF_REPORT) $(BUILD)/handoff_ss.figures $(BUILD)/handoff_ff.figures doc/handoff_timing.rst || { rm -f $@; exit 1; }
+
+# Each mode and corner is timed in a fresh session from the hand-off views and the kit alone.
+# Its worst setup and hold slack must lie within 2 ps of sign-off's. HANDOFF_SDC_DIR points it
+# at other constraints.
+HANDOFF_SDC_DIR ?= $(HANDOFF)
+HANDOFF_TIMING_LOGS ?= $(BUILD)
+HANDOFF_TIMING = $(SIGNOFF_OF_LAYOUT); \
+  mkdir -p $(HANDOFF_TIMING_LOGS); failed=0; \
+  for mode in func shift; do for corner in SS FF; do \
+    run=$(HANDOFF_TIMING_LOGS)/handoff_timing_$${mode}_$$corner; \
+    MODE=$$mode CORNER=$$corner VIEWS=$(HANDOFF) SDC_DIR=$(HANDOFF_SDC_DIR) SIGNOFF_REPORT=$(SIGNOFF_REPORT) TIMING_HOOK=$(TIMING_HOOK) \
+      $(PNR_CHECK) -log $$run.log scripts/handoff_timing.tcl > $$run.out 2>&1; \
+    status=$$?; grep '^PASS\|^FAIL' $$run.out; \
+    if [ $$status != 0 ]; then failed=1; grep -q '^FAIL' $$run.out || echo "FAIL $$mode $$corner: the session stopped, see $$run.log"; fi; \
+  done; done; exit $$failed
+
+handoff-timing:
+	@$(HANDOFF_TIMING)
+
+# The comparison must fail on constraints that lack the out_ready input delay at FF, where that
+# port starts the worst setup path of function mode.
+HANDOFF_BAD = rm -rf $(BUILD)/handoff_bad && mkdir -p $(BUILD)/handoff_bad && cp $(HANDOFF)/lca_*.sdc $(BUILD)/handoff_bad/ \
+  && sed -i '/^set_input_delay .* -max .*get_ports {out_ready}/d' $(BUILD)/handoff_bad/lca_func_ff.sdc \
+  && [ $$(( $$(wc -l < $(HANDOFF)/lca_func_ff.sdc) - $$(wc -l < $(BUILD)/handoff_bad/lca_func_ff.sdc) )) = 1 ] \
+  && ! $(MAKE) --no-print-directory handoff-timing HANDOFF_SDC_DIR=$(BUILD)/handoff_bad HANDOFF_TIMING_LOGS=$(BUILD)/handoff_bad > $(BUILD)/handoff_bad/out.txt 2>&1 \
+  && grep '^FAIL func FF' $(BUILD)/handoff_bad/out.txt \
+  && echo "PASS the comparison fails on constraints without the out_ready input delay" \
+  || { echo "FAIL the comparison passed constraints without the out_ready input delay"; exit 1; }
 
 # CHECKS BESIDE SIGN-OFF
 SLVT_LIMIT ?= 28

@@ -15,67 +15,98 @@ Views
 
 ``make handoff`` writes the views into ``build/lca/handoff`` from the final
 layout. It reads sign-off's extraction of that layout, from a sign-off run
-that includes the parasitics check, and stops if the extraction is missing or
-older than the layout.
+that includes the parasitics check. It stops if the extraction is missing or
+older than the layout, or if sign-off's report is of another layout, and it
+fails if a view is missing or older than the layout.
 
-=====================  ===========================================================
-file                   content
-=====================  ===========================================================
-``lca.lef``            abstract with signal pins, supply pins on M9 and M1 to M8 closed
-``lca_ss.lib``         timing model, function mode, SS (0.63 V, 100 C)
-``lca_ff.lib``         timing model, function mode, FF (0.77 V, 0 C)
-``lca.v``              routed netlist, without fill cells (tap cells kept)
-``lca_ss.spef``        parasitics of the routed nets, for flat timing at SS
-``lca_ff.spef``        the same for FF
-``lca_func.sdc``       the block's function constraints, unchanged
-``lca_shift.sdc``      the block's scan shift constraints, unchanged
-=====================  ===========================================================
+======================  ==========================================================
+file                    content
+======================  ==========================================================
+``lca.gds``             the layout merged with the cells' GDS, banks as abstracts
+``lca.lef``             abstract with signal pins, supply pins on M9 and M1 to M8
+                        closed
+``lca_ss.lib``          timing model, function mode, SS (0.63 V, 100 C)
+``lca_ff.lib``          timing model, function mode, FF (0.77 V, 0 C)
+``lca.v``               routed netlist, without fill cells (tap cells kept)
+``lca_ss.spef``         parasitics of the routed nets, for flat timing at SS
+``lca_ff.spef``         the same for FF
+``lca_func_ss.sdc``     function constraints for flat timing at SS
+``lca_func_ff.sdc``     the same at FF
+``lca_shift_ss.sdc``    scan shift constraints for flat timing at SS
+``lca_shift_ff.sdc``    the same at FF
+======================  ==========================================================
 
-The layout itself is ``build/lca/final.gds`` (and ``final.def``). The
-parasitics are sign-off's own extraction with the kit's rules, so flat timing
-at the top sees the wires that sign-off judged. The kit's rules have a single
-corner, so the SS and FF files hold the same values. The router's own
+The parasitics are sign-off's own extraction with the kit's rules, so flat
+timing at the top sees the wires that sign-off judged. The kit's rules have a
+single corner, so the SS and FF files hold the same values. The router's own
 extraction gave about 10% more net capacitance, and we do not use it.
 
+The SDC files are our constraints as the timer holds them on the final
+layout, written one corner a session as sign-off times them. A port budget
+counts from the mean clock arrival at the block's registers, so every port
+delay names the register clock pin nearest that mean as its
+``-reference_pin``. That register differs between SS and FF, and each mode
+therefore has a file for each corner. The files keep both clocks propagated,
+the mode's case settings, the derates, the driving cells and loads, and every
+exception, with each cell and pin named as in ``lca.v``. They need nothing but
+the netlist, the SPEF of the same corner and the kit's Liberty of that corner,
+the SRAM's typical view included. OpenSTA read them in that way and gave
+sign-off's worst setup and hold slack within 0.01 ps in both modes at both
+corners.
+
+``make handoff`` times each mode and corner again, in a session of its own
+that reads only those files. It fails where the worst setup or hold slack
+differs from sign-off's by more than 2 ps, where sign-off's report lacks the
+figure, where a name in the constraints is not in the netlist, or where an
+input has neither a delay nor a ``set_max_delay``. A dropped input delay moves
+the worst slack only if its port held the worst path, hence the last check.
+
+Timing models
+-------------
+
 Each timing model is written in a session with only its corner loaded, from
-the function constraints without their ``set_driving_cell`` lines. The models
-hold nominal delays. The block's 5% on-chip derate is left out of them, and
-its clock uncertainty (20 ps setup, 8 ps hold) is in the setup and hold
-figures. With the top's own 5% cell derate on the instance, the
-clock-to-output arcs give the block's own figures within 3 ps. The input
-checks come out looser than the block's own timing by 5% of the path inside
-the block, about 20 ps at SS for the front end, so we keep that margin at the
-top or judge those ports in flat timing.
+the hand-off function constraints of that corner without their
+``set_driving_cell`` lines, so that every input sees an ideal edge.
+``make handoff`` regenerates the table below in the same session. The block's
+figures are its port arrivals at a 4 fF load and its slacks under those
+constraints, and the model's are its tables at the same point.
 
-======================================  ========  ========  ==============
-figure (final layout, sign-off wires)   block     model     model derated
-======================================  ========  ========  ==============
-SS, ``clk`` to ``out_valid``, late      582.3 ps  553.1 ps  580.8 ps
-SS, ``clk`` to ``out_data[0]``, late    530.2 ps  505.2 ps  530.5 ps
-SS, ``ring_clk`` to ``ring_out``, late  757.9 ps  722.4 ps  758.5 ps
-SS, ``clk`` to ``out_valid``, early     435.0 ps  455.4 ps  432.6 ps
-FF, ``clk`` to ``out_valid``, late      337.6 ps  322.5 ps  338.6 ps
-FF, ``clk`` to ``out_valid``, early     246.8 ps  258.5 ps  245.6 ps
-SS, ``in_valid`` setup slack            158.2 ps  178.4 ps
-======================================  ========  ========  ==============
+.. include:: handoff_timing.rst
+   :start-after: .. model figures start
+   :end-before: .. model figures end
 
-The block's figures are port arrivals at a 4 fF load with an ideal clock edge
-at the port, and the model's are its tables at the same point. The SS model
-gives a minimum period of 645.3 ps, which is the block's setup slack of
-+21.7 ps at 667 ps.
+The clock-to-output arcs and the insertion delays hold nominal delays. With a
+5% cell derate on the instance the arcs give the block's own figures within
+2 ps. The checks at the inputs already carry the block's derates but not its
+clock uncertainty, so the model reads 20 ps more setup slack and 8 ps more
+hold slack than the block until the top adds its own uncertainty. The model's
+minimum period of ``clk`` is the block's own.
 
 Three things in the models differ from a plain register-to-port view. The
 model writer drops exceptions with ``-to``, so ``rst_n`` and ``ring_rst_n``
-carry ordinary setup and hold arcs against both clocks. The block treats them
-as asynchronous, with assertion bounded to 667 ps and no hold check, and the
-top should constrain them the same way. ``rst_n`` reaches ``out_valid`` and
-``ring_rst_n`` reaches ``ring_out`` through the synchronizers' asynchronous
-clear, which the models show as combinational arcs. ``scan_en`` and
-``test_mode`` are held at 0 and have no arcs.
+carry ordinary setup and hold arcs against both clocks, and the bound on
+their assertion is lost. ``rst_n`` reaches ``out_valid`` and ``ring_rst_n``
+reaches ``ring_out`` through the synchronizers' asynchronous clear, which the
+models show as combinational arcs. ``scan_en`` and ``test_mode`` have no arcs.
+The models cover function mode only.
 
-The two SDC files are the block's own. They name the block's registers and
-take the port budgets from the mean clock arrival of the built tree, so they
-serve flat timing of the block and not the top's constraints.
+A top-level run with the models must add the following:
+
+- clock uncertainty of at least 20 ps for setup and 8 ps for hold on the
+  clocks that reach ``clk`` and ``ring_clk``, since the models' checks hold
+  none
+- a cell derate of 0.95 early and 1.05 late on the instance, for the arcs and
+  the insertion delays
+- ``set_case_analysis 0`` on ``scan_en`` and ``test_mode`` in function
+- a ``set_false_path`` on the models' setup and hold checks at ``rst_n`` and
+  ``ring_rst_n``, and a ``set_max_delay`` from each reset source to its pin
+  that fits in the assertion slack of the table
+- input and output delays on the top's own side of every port, within the
+  budgets below
+
+Scan shift has no model. It is timed flat, with the netlist, the SPEF and
+``lca_shift_ss.sdc`` or ``lca_shift_ff.sdc``, and the same files serve flat
+timing of the function ports where a margin of a few ps matters.
 
 Ports
 -----
@@ -119,27 +150,22 @@ function. In shift mode the two clocks must arrive in phase at their pins.
 Clock latency
 -------------
 
-The tree builder put ``clk`` at 197.7 to 207.2 ps with 9.5 ps of skew in
-``build/lca/cts.log``. On the final layout after run 05 (``final.odb`` with
-md5 f241cc61), with sign-off's parasitics, the register clock pins see the
-latencies below, each midway between the early and late arrival.
+The table gives the latency at the register clock pins on the final layout
+with sign-off's parasitics, each pin midway between its early and late
+arrival. It is counted from an ideal edge at the clock pin, as the models
+count their insertion delay. Sign-off's constraints drive the pin from a
+BUFx2, which puts the mean later, and its mean is in the last column. The
+banks are not in these figures, since their clock gates are clocked ahead of
+the registers on purpose. ``make handoff`` regenerates the table.
 
-============  ======  ========  ========  ========
-clock         corner  mean      earliest  latest
-============  ======  ========  ========  ========
-``clk``       SS      313.0 ps  268.8 ps  336.1 ps
-``clk``       TT      236.9 ps  202.2 ps  253.4 ps
-``clk``       FF      194.6 ps  165.0 ps  207.0 ps
-``ring_clk``  SS      317.4 ps  314.9 ps  318.9 ps
-``ring_clk``  TT      235.5 ps  233.1 ps  236.8 ps
-``ring_clk``  FF      188.0 ps  185.9 ps  189.3 ps
-============  ======  ========  ========  ========
+.. include:: handoff_timing.rst
+   :start-after: .. clock latency start
+   :end-before: .. clock latency end
 
 ``ring_clk`` runs through 12 delay buffers, so that both trees arrive together
-for scan shift. The banks' clock gates are clocked ahead of the registers on
-purpose and are not in these figures. The models give the tree's insertion
-at the ``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``.
-The top should clock its registers that face the block at the block's mean
+for scan shift. The models give the tree's insertion at the ``clk`` and
+``ring_clk`` pins as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
+top should clock its registers that face the block at the block's mean
 arrival, since every port budget below counts from there.
 
 Port budgets
@@ -224,7 +250,7 @@ The 15 banks are ``fakeram_256x64``. The kit has only a typical Liberty view
 of it, which serves every corner. Our constraints derate it by 10% (0.90 early,
 1.10 late), twice the derate of the cells, and the SS and FF figures through
 the banks rest on that assumption. The kit has no layout of the SRAM either,
-so ``final.gds`` holds each bank as its abstract, and the top's stream and its
+so ``lca.gds`` holds each bank as its abstract, and the top's stream and its
 checks see those cells as black boxes.
 
 Output drain

@@ -49,12 +49,3 @@ while {[gets $source line] >= 0} {
 close $source
 close $netlist
 puts "Netlist: $fill fill instances left out"
-
-# CONSTRAINTS
-foreach mode {func shift} {
-  set source [open constraints/$mode.sdc]
-  set copy [open $handoff_dir/lca_$mode.sdc w]
-  puts -nonewline $copy [read $source]
-  close $source
-  close $copy
-}
