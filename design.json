@@ -64,7 +64,9 @@
       "+test=ring +seed=8",
       "+test=reset +seed=9",
       "+test=reset +seed=10",
-      "+test=reset_sweep +seed=11"
+      "+test=reset_sweep +seed=11",
+      "+test=drain_bound +seed=12",
+      "+test=drain_beyond +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

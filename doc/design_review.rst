@@ -6,7 +6,7 @@ area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Each
 fault was reported with the case that shows it, and the plan or the
 specification was then fixed without easing any requirement. This table keeps
-the result. Cases S1 to S4 were found later on the fixed plan. The last
+the result. Cases S1 to S5 were found later on the fixed plan. The last
 column names the bench run or flow step that covers each case.
 
 .. list-table::
@@ -162,6 +162,24 @@ column names the bench run or flow step that covers each case.
        sets ``update_lost``, which lives in the ring domain and is not
        cleared by the crossing reset.
      - bench runs test=reset
+   * - S5
+     - Four channels end gates of a last shot in consecutive cycles at gate
+       length 32, and 32 words enter back to back toward the 8-word buffer
+       and the two-word stage. The specification said only that the bank
+       update never waits, and the integration notes asked the estimator to
+       hold ``out_ready`` high while gate ends cluster, which no estimator
+       can build to. The bench lost words with ``out_ready`` high in 92% of
+       cycles at random.
+     - serious for integration
+     - The specification states the estimator's obligation, at most 6
+       cycles with ``out_ready`` low in every unbroken run of ``out_valid``,
+       with the outcome beyond it, and gives the output timing from which a
+       bench predicts each dropped word. The plan derives the limit. The RTL
+       is unchanged. The clearing of a dropped word's bank entry is not
+       visible at the ports, since a new integration never reads an old
+       entry, so the bench checks only that the next integration's sums are
+       fresh.
+     - bench runs test=drain_bound and test=drain_beyond
 
 Two points that the plan had left open are now settled in the
 specification. A phasor written in the same cycle as its channel's shot start

@@ -256,12 +256,40 @@ checks see those cells as black boxes.
 Output drain
 ------------
 
-The block never waits for the estimator. A last shot sends 8 words for each
-gate end into an 8-word buffer and a two-word output stage, and a word that
-finds the buffer full is dropped and sets ``overflow``. With all four
-channels ending gates together at a gate length of 32, the bench saw drops
-with ``out_ready`` high in 92% of cycles at random, and none at 85% with two
-channels or with the 1, 1, 0, 1, 1 pattern. The estimator should hold
-``out_ready`` high while the block's gate ends cluster, or space the
-channels' shot starts.
+The block never waits for the estimator. Each gate end of a last shot sends 8
+words through an 8-word buffer and a two-word output stage, and a word that
+finds the buffer full is lost. The estimator must therefore meet the drain
+limit of the Adour-LCA interface (section Output word): in every unbroken run
+of cycles with ``out_valid`` high, ``out_ready`` may be low in at most 6 of
+them. Cycles with ``out_valid`` low do not count, and ``out_ready`` is free
+in them.
 
+The limit holds for every pattern of gate ends and every setting, so the
+estimator needs to know nothing of the channels' timing. It can be built as
+follows:
+
+- a 3-bit count of the cycles that ended with ``out_valid`` high and
+  ``out_ready`` low, cleared after each cycle with ``out_valid`` low;
+- ``out_ready`` driven from a register, and forced high while the count
+  stands at 6.
+
+The count sees ``out_valid`` one cycle late, so it clears one cycle after a
+run ends and never lets a run exceed the limit. ``out_ready`` is used in the
+cycle in which it is presented, within the budget given under Port budgets.
+
+Once the 6 low cycles of a run are spent, the estimator takes a word in every
+cycle until ``out_valid`` falls. The longest stretch comes when four channels
+end gates of a last shot in consecutive cycles at a gate length of 32. The 32
+words of those gate ends then enter the block in 32 consecutive cycles, at
+least 3 cycles without a word follow, and at most 8 of the words are still in
+the block when the last one enters. An estimator that cannot
+take a word in every cycle for that long needs a buffer of its own in front of
+its pipeline. Over long stretches the words come at most at a quarter of the
+port rate, 8 words for every 32 samples.
+
+Beyond the limit the block goes on and words are lost. Each lost word sets
+``overflow`` in the ring status, and its lag pair of that gate's sum is gone,
+since the bank entry is cleared all the same. A random ``out_ready`` does not
+meet the limit: at 92% high the bench lost words whenever four channels ended
+gates together. The bench runs test=drain_bound and test=drain_beyond drive
+``out_ready`` at the limit and one low cycle beyond it.

@@ -277,16 +277,42 @@ is high and ``out_ready`` is low. ``out_ready`` may change in any cycle and is
 used in the cycle that it is presented.
 
 Words of one gate end leave before any word of a later gate end, and gate ends
-leave in the order in which they occurred. The order of the words of one gate
-end is fixed by the design (pairs nearest the centre first, west half then
-east half, so 3, 2, 1, 0, 4, 5, 6, 7 at ``LAGS = 15``, where pair 7 holds lag
-14 alone). A bench should check
-the set and the tags rather than rely on that order.
+leave in the order in which they occurred. The words of one gate end come in a
+fixed order, pairs nearest the centre first, west half then east half, so 3,
+2, 1, 0, 4, 5, 6, 7 at ``LAGS = 15``, where pair 7 holds lag 14 alone.
 
-The words pass through a buffer of 8 words and a two-word output stage. A word
-that finds the buffer full
-is dropped and sets the overflow flag. Its bank entry is cleared all the same.
-The bank update never waits for the output.
+Output path. The bank update never waits for the output. Every gate end, of a
+last shot or not, makes one update, and the updates run in order of gate end.
+Gate end ``i`` is given the ``clk`` edge ``t[i]``, the latest of
+
+.. code-block:: none
+
+   e[i] + 16                     e[i] is the edge that takes the gate's last sample
+   t[i-1] + 4                    the previous gate end
+   t[j] + max(P, 4)              the previous gate end of a last shot, j < i
+
+A gate end of a last shot moves its ``P`` words into the output buffer, one at
+each edge from ``t[i]`` to ``t[i] + P - 1``. Other gate ends move no words.
+
+The buffer holds 8 words and is followed by a stage of 2. At each rising edge,
+with the counts as they stood before the edge:
+
+- the stage presents its older word whenever it holds one, with ``out_valid``
+  high, and that word leaves at an edge with ``out_ready`` high;
+- the buffer's oldest word moves to the stage if the buffer holds a word and
+  the stage holds at most one;
+- a word that enters while the buffer holds 8 words is dropped and sets
+  ``overflow``, even at an edge that moves a word to the stage. Its bank entry
+  is cleared all the same.
+
+Drain limit. The estimator must keep ``out_ready`` high in every cycle of an
+unbroken run of cycles with ``out_valid`` high, except at most 6 of them.
+Cycles with ``out_valid`` low do not count, and ``out_ready`` is free in them.
+Within the limit no word is dropped, whatever the gate ends. Beyond it, words
+are dropped as the rules above give. When a word enters in every cycle from
+the start of a run, as when four channels end gates of a last shot in
+consecutive cycles, each low cycle after the sixth drops the word that enters
+two cycles later.
 
 Ring register map
 -----------------

@@ -306,8 +306,84 @@ pops on a registered copy, so the stage holds the one word already in flight.
 
 A gate spans at least 32 samples and the block takes at most one sample per
 cycle, so on average a gate end comes at most every 32 cycles and brings
-``P`` words. At ``LAGS = 15`` that is a quarter of the port rate, and the
-buffer fills only when ``out_ready`` stays low for long.
+``P`` words. At ``LAGS = 15`` that is a quarter of the port rate. Gate ends of
+different channels can still come together, and the buffer then fills after a
+few cycles of ``out_ready`` low.
+
+Drain limit
+~~~~~~~~~~~
+
+The bank update never waits, so the estimator has to drain the output within
+a bound that the specification states. We derive it here from the buffer of
+8 words, the stage of 2 and the update spacing of ``lca_seq``.
+
+The first word of a last-shot gate end enters the buffer 16 edges after the
+edge that takes the gate's last sample, when no earlier update holds it back.
+That is 5 cycles to the broadcast, 6 more to the update and 5 to the first
+push in the cycle of ``res_valid``. The bench's path model uses this figure
+and matches the block edge for edge, so it is measured as well as derived.
+Updates are then spaced by at least 4 cycles, and by at least ``max(P, 4)``
+= 8 after a last-shot update.
+
+Worst pattern. Words enter back to back only while last-shot updates follow
+each other exactly 8 cycles apart. Two gate ends of one channel lie at least
+``L`` >= 32 cycles apart, and the 31 samples between them take cycles that no
+other gate end can use. So ``n`` gate ends of the four channels span at least
+``32n - 125`` cycles, 35 for five. Take a chain of ``k`` back-to-back updates
+and the ``m`` updates before it that each waited for their predecessor, back
+to the first one that did not wait. Every spacing in this stretch is at most
+8 cycles, so its ``m + k`` gate ends lie within ``8(m + k - 1)`` cycles, which
+the span allows only for ``m + k <= 4``. The worst case is therefore four
+channels ending a last-shot gate in consecutive cycles, whose 32 words enter
+in 32 consecutive cycles. The same count puts at least 3 cycles without a
+word after such a burst.
+
+What ``out_ready`` must give. Let ``T`` be the number of words in the buffer
+and the stage. A word is dropped only when the buffer holds 8 and the stage
+at least one, that is at ``T >= 9``. The stage takes a word whenever it holds
+at most one and the buffer is not empty, so it empties only in a cycle that
+starts with an empty buffer, and ``out_valid`` stays high while the buffer
+holds a word. A run of ``out_valid`` therefore begins with ``T <= 2``, the
+presented word and at most one behind it. In each cycle of the run at most
+one word enters, and one leaves whenever ``out_ready`` is high, so ``T``
+grows only in cycles with ``out_ready`` low and is at most ``2 + n`` after
+``n`` of them. Six low cycles in a run keep ``T`` at 8 or below, for any
+pattern of gate ends. Cycles with ``out_valid`` low hold no word at risk and
+need nothing from ``out_ready``.
+
+The limit is tight. In the burst a word enters in every cycle, so each low
+cycle adds one word and ``T`` reaches ``2 + n`` exactly. Six low cycles at
+the start of the run leave the buffer at 7 words until the words stop.
+
+Beyond the limit. In the burst the seventh low cycle brings ``T`` to 9 with
+two words in the stage. The buffer takes the next word and then holds 8, so
+the word that enters two cycles after the low cycle is dropped. With seven low
+cycles from the start of a burst this is the eleventh word, the third word of
+the second gate end. Each further low cycle while words enter drops one more
+word. A dropped word sets ``overflow`` and its entry is cleared all the same,
+so that lag pair of the gate's sum is lost. The table gives the outcome of
+``n`` low cycles from the start of a burst.
+
+====  =========  ===========  =============
+n     path peak  buffer peak  words dropped
+====  =========  ===========  =============
+5     7          6            0
+6     8          7            0
+7     9          8            1
+8     10         8            2
+====  =========  ===========  =============
+
+The figures follow from the rules above. The bench saw the same buffer peaks
+and drops, and 3 and 4 words dropped in each burst at 9 and 10 low cycles,
+with its path model matching the block at every edge.
+
+A limit per sliding window of fixed length is not enough. The path drains
+only in cycles in which no word enters, so low cycles early in a burst stay
+in the buffer until the words stop. With 6 low cycles allowed in any 27
+cycles, seven fit into one burst. With 6 in any 35 a word is still lost
+when the burst is followed by the next gate end of its first channel, 32
+samples later (words in cycles 0 to 31 and 35 to 42). We found both with a
+cycle model of the path rules and did not run them on the block.
 
 Ring and crossings
 ------------------

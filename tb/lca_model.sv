@@ -384,4 +384,96 @@ package lca_model_pkg;
     endfunction
   endclass
 
+  // OUTPUT PATH
+  localparam int BUFFER_WORDS = 8;
+  localparam int STAGE_WORDS = 2;
+  localparam int RUN_LOWS = BUFFER_WORDS - STAGE_WORDS;  // low out_ready cycles allowed in one out_valid run
+  localparam int ENTRY_DELAY = 16;  // edge taking the gate's last sample to the edge of its first word
+  localparam int UPDATE_SPACING = 4;
+  localparam int LAST_SPACING = PAIRS > UPDATE_SPACING ? PAIRS : UPDATE_SPACING;
+
+  typedef struct {
+    longint entry;
+    int channel;
+    int gate;
+    int lag;
+  } path_word;
+
+  class lca_output_path;
+    longint edges;
+    longint previous_entry;
+    longint previous_last_entry;
+    path_word incoming[$];
+    path_word buffer[$];
+    path_word stage[$];
+    int buffer_peak;
+
+    // after each edge
+    bit valid;
+    bit moved;
+    path_word word;
+    bit drop;
+    path_word lost;
+
+    function new();
+      edges = 0;
+      previous_entry = -LAST_SPACING;
+      previous_last_entry = -LAST_SPACING;
+      buffer_peak = 0;
+    endfunction
+
+    // pairs west of the centre from the centre out, then the east pairs
+    function int pair_at(int position);
+      return position < PAIRS / 2 ? PAIRS / 2 - 1 - position : position;
+    endfunction
+
+    // A gate end whose last sample is taken at the next edge.
+    function void schedule(int channel, int gate, bit last_shot);
+      longint entry;
+      path_word next;
+      entry = edges + 1 + ENTRY_DELAY;
+      if (entry < previous_entry + UPDATE_SPACING)
+        entry = previous_entry + UPDATE_SPACING;
+      if (entry < previous_last_entry + LAST_SPACING)
+        entry = previous_last_entry + LAST_SPACING;
+      previous_entry = entry;
+      if (!last_shot)
+        return;
+      previous_last_entry = entry;
+      for (int position = 0; position < PAIRS; position++) begin
+        next.entry = entry + position;
+        next.channel = channel;
+        next.gate = gate;
+        next.lag = 2 * pair_at(position);
+        incoming.push_back(next);
+      end
+    endfunction
+
+    // One rising edge with the out_ready that it samples.
+    function void clock(bit ready);
+      int held;
+      bit pop;
+      edges++;
+      held = buffer.size();
+      valid = stage.size() > 0;
+      moved = valid && ready;
+      pop = held > 0 && stage.size() < STAGE_WORDS;
+      drop = 0;
+      if (moved)
+        word = stage.pop_front();
+      if (pop)
+        stage.push_back(buffer.pop_front());
+      if (incoming.size() > 0 && incoming[0].entry == edges) begin
+        if (held < BUFFER_WORDS) begin
+          buffer.push_back(incoming.pop_front());
+        end else begin
+          drop = 1;
+          lost = incoming.pop_front();
+        end
+      end
+      if (buffer.size() > buffer_peak)
+        buffer_peak = buffer.size();
+    endfunction
+  endclass
+
 endpackage

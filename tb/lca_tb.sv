@@ -127,6 +127,15 @@ module lca_tb;
   logic [140:0] stalled_word;
   int reset_edges = 0;
 
+  // OUTPUT PATH MODEL
+  lca_output_path path = new();
+  bit path_checked = 0;
+  bit path_drops_expected = 0;
+  path_word path_lost[$];
+  int run_low_limit = RUN_LOWS;
+  int run_low_percent = 100;
+  int run_lows = 0;
+
   task automatic finish_run();
     $display("%0d gate ends, %0d words checked, %0d dropped", model.gate_ends, words_taken, words_dropped);
     $display("FIGURE cycles %0d", cycle_count);
@@ -145,6 +154,45 @@ module lca_tb;
     if (!lossy)
       words_dropped += longint'(model.expected[0].left);
     void'(model.expected.pop_front());
+  endfunction
+
+  function automatic string describe_word(path_word word);
+    return $sformatf("channel %0d gate %0d lag %0d", word.channel, word.gate, word.lag);
+  endfunction
+
+  function automatic void expect_drop(path_word lost);
+    gate_end record;
+    path_lost.push_back(lost);
+    if (!path_drops_expected) begin
+      fail($sformatf("path model drops %s with at most %0d low cycles a run", describe_word(lost), run_low_limit));
+      return;
+    end
+    for (int r = 0; r < model.expected.size(); r++) begin
+      record = model.expected[r];
+      if (record.channel == lost.channel && record.gate == lost.gate && !record.taken[lost.lag / 2]) begin
+        record.taken[lost.lag / 2] = 1;
+        record.left--;
+        if (record.left == 0)
+          model.expected.delete(r);
+        words_dropped++;
+        return;
+      end
+    end
+    fail($sformatf("path model drops %s, which no gate end owes", describe_word(lost)));
+  endfunction
+
+  function automatic void check_path();
+    path.clock(out_ready === 1'b1);
+    if (!path_checked)
+      return;
+    if (out_valid !== path.valid)
+      fail($sformatf("out_valid %b, path model %b", out_valid, path.valid));
+    else if (path.moved && (out_channel != path.word.channel || out_gate != path.word.gate ||
+                            out_lag != path.word.lag))
+      fail($sformatf("word channel %0d gate %0d lag %0d, path model %s", out_channel, out_gate, out_lag,
+                     describe_word(path.word)));
+    if (path.drop)
+      expect_drop(path.lost);
   endfunction
 
   function automatic void take_word(bit [127:0] data, int channel, int gate, int lag);
@@ -205,6 +253,8 @@ module lca_tb;
     if (!rst_n && reset_edges > 3 && out_valid !== 1'b0)
       fail("out_valid high during core reset");
 
+    check_path();
+
     if (rst_n && out_valid === 1'b1 && out_ready === 1'b1) begin
       take_word(out_data, int'(out_channel), int'(out_gate), int'(out_lag));
     end else if (out_valid !== 1'b0 && out_valid !== 1'b1 && rst_n) begin
@@ -226,7 +276,6 @@ module lca_tb;
   // An ideal buffer takes the words of each gate end one per cycle from the gate end and gives one
   // in every cycle that out_ready is high. A phase that checks every word must keep this ideal buffer
   // within the real one, which leaves the output stage to cover the update latency.
-  localparam int BUFFER_WORDS = 8;
   longint owed_base = 0;
   longint words_entered = 0;
   longint words_left = 0;
@@ -247,16 +296,28 @@ module lca_tb;
   endfunction
 
   // READY PATTERN
-  typedef enum int {READY_ALWAYS, READY_PATTERN, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_PATTERN, READY_RANDOM, READY_LOW, READY_BOUND} ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int ready_step = 0;
+  lca_random ready_rng;
 
   always @(negedge clk) begin
     case (ready_mode)
       READY_ALWAYS: out_ready = 1;
       READY_PATTERN: out_ready = ready_step % 5 != 2;
       READY_RANDOM: out_ready = rng.chance(ready_percent);
+      READY_BOUND: begin
+        // low in up to run_low_limit cycles of each out_valid run, and whenever out_valid is low
+        if (out_valid !== 1'b1)
+          run_lows = 0;
+        if (out_valid === 1'b1 && run_lows < run_low_limit && ready_rng.chance(run_low_percent)) begin
+          out_ready = 0;
+          run_lows++;
+        end else begin
+          out_ready = out_valid === 1'b1;
+        end
+      end
       default: out_ready = 0;
     endcase
     ready_step++;
@@ -285,6 +346,8 @@ module lca_tb;
   // Inputs change on the falling edge, so every simulator sees them at the next rising edge.
   task automatic present(bit valid, int channel, bit shot_start, int xi, int xq,
                          bit phasor_valid, int phasor_channel, int pi, int pq);
+    int ends;
+    longint owed;
     @(negedge clk);
     in_valid = valid;
     in_channel = channel[1:0];
@@ -298,8 +361,13 @@ module lca_tb;
     if (!inputs_ignored) begin
       if (phasor_valid)
         model.phasor(phasor_channel, pi, pq);
-      if (valid)
+      if (valid) begin
+        ends = model.gate_ends;
+        owed = model.words_owed;
         model.sample(channel, shot_start, xi, xq);
+        if (path_checked && model.gate_ends != ends)
+          path.schedule(channel, model.words_owed != owed ? model.expected[$].gate : 0, model.words_owed != owed);
+      end
     end
   endtask
 
@@ -471,7 +539,7 @@ module lca_tb;
       overflow_model = 1;
       dropped_accounted = words_dropped;
     end
-    if (!drops_allowed)
+    if (!drops_allowed && !path_checked)
       check_margin();
     last_peak = buffer_peak;
     restart_accounting();
@@ -1313,11 +1381,85 @@ module lca_tb;
     check_status("reset sweep");
   endtask
 
+  // Four channels end gates of every shot in consecutive cycles, so 32 words enter back to back, and out_ready
+  // is low in as many cycles of each out_valid run as the estimator may leave it low.
+  task automatic test_drain_bound();
+    void'($value$plusargs("lows=%d", run_low_limit));
+    configure(0, 32, 4, 1, 12);
+    path_checked = 1;
+    ready_mode = READY_BOUND;
+
+    // low cycles at the start of each run, while words still enter
+    run_low_percent = 100;
+    plan_all(3, 128);
+    run_traffic();
+    $display("drain bound, %0d low cycles at the start of each run: every word once, buffer peak %0d of %0d",
+             run_low_limit, path.buffer_peak, BUFFER_WORDS);
+    if (path.buffer_peak != BUFFER_WORDS - 1)
+      fail($sformatf("buffer peak %0d, the bound leaves %0d", path.buffer_peak, BUFFER_WORDS - 1));
+    check_status("drain bound at the start of each run");
+
+    // the same number spread through each run
+    run_low_percent = 30;
+    plan_all(3, 128);
+    run_traffic();
+    $display("drain bound, %0d low cycles spread through each run: every word once", run_low_limit);
+    check_status("drain bound spread through each run");
+  endtask
+
+  // One low cycle more than the bound in each out_valid run.
+  task automatic test_drain_beyond();
+    int ends;
+    configure(0, 32, 4, 1, 12);
+    path_checked = 1;
+    path_drops_expected = 1;
+    ready_mode = READY_BOUND;
+    run_low_limit = RUN_LOWS + 1;
+
+    // Seven low cycles from the start of a run lose the eleventh word of the burst, the third word of
+    // the second gate end.
+    run_low_percent = 100;
+    plan_all(2, 128);
+    run_traffic();
+    ends = model.gate_ends;
+    if (path_lost.size() != ends / CHANNELS)
+      fail($sformatf("%0d words dropped in %0d bursts", path_lost.size(), ends / CHANNELS));
+    foreach (path_lost[n])
+      if (path_lost[n].channel != 1 || path_lost[n].lag != 2 * path.pair_at(2))
+        fail($sformatf("dropped %s, not the eleventh word of its burst", describe_word(path_lost[n])));
+    foreach (path_lost[n])
+      $display("dropped %s", describe_word(path_lost[n]));
+    $display("drain beyond, %0d low cycles at the start of each run: %0d words delivered, %0d dropped",
+             run_low_limit, words_taken, words_dropped);
+    check_status("drain beyond at the start of each run");
+    path_lost.delete();
+
+    // spread through each run, where the seventh low cycle may come too late to drop a word
+    run_low_percent = 40;
+    plan_all(2, 128);
+    run_traffic();
+    foreach (path_lost[n])
+      $display("dropped %s", describe_word(path_lost[n]));
+    $display("drain beyond, %0d low cycles spread through each run: %0d dropped", run_low_limit, path_lost.size());
+    check_status("drain beyond spread through each run");
+    clear_flags('1);
+    check_status("overflow cleared");
+
+    // the dropped words' entries start from zero in the next integration
+    path_drops_expected = 0;
+    run_low_limit = RUN_LOWS;
+    plan_all(2, 128);
+    run_traffic();
+    $display("after the drops: every word once with fresh sums");
+    check_status("after the drops");
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
+    ready_rng = new(seed + 2000);
     $display("run %s seed %0d period %0.3f ns ring phase %0.3f ns", test_name, seed, period_ns, ring_phase_ns);
 
     // both resets from power-up
@@ -1339,6 +1481,8 @@ module lca_tb;
       "ring": test_ring();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
+      "drain_bound": test_drain_bound();
+      "drain_beyond": test_drain_beyond();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
