@@ -89,3 +89,13 @@ add 702 um2 each). Each run has a record beside this table.
      - 0
      - 75,100
      - 11,878
+   * - 08 outline goal, own checks in the place-and-route tool
+     - 15
+     - SIGNOFF PASS
+     - +22.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 75,100
+     - 11,878
