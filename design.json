@@ -65,8 +65,7 @@
       "+test=reset +seed=9",
       "+test=reset +seed=10",
       "+test=reset_sweep +seed=11",
-      "+test=drain_bound +seed=12",
-      "+test=drain_beyond +seed=13"
+      "+test=drain +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

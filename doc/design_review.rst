@@ -179,7 +179,7 @@ column names the bench run or flow step that covers each case.
        visible at the ports, since a new integration never reads an old
        entry, so the bench checks only that the next integration's sums are
        fresh.
-     - bench runs test=drain_bound and test=drain_beyond
+     - bench run test=drain, at the limit and one low cycle beyond
 
 Two points that the plan had left open are now settled in the
 specification. A phasor written in the same cycle as its channel's shot start

@@ -76,6 +76,5 @@ SS 6.5 ps below sign-off's, because the tool timed the two inputs of an AO32x1
 on one net as switching together. The hand-off sessions now turn that off
 (``tools/README.rst``).
 
-Not covered by this run: the two bench runs of the drain limit
-(test=drain_bound, test=drain_beyond) landed after commit 6b8b8ec and are
-first signed off in the release run.
+Not covered by this run: the bench run of the drain limit (test=drain)
+landed after commit 6b8b8ec and is first signed off in the release run.

@@ -1409,7 +1409,9 @@ module lca_tb;
 
   // One low cycle more than the bound in each out_valid run.
   task automatic test_drain_beyond();
+    int ends_before;
     int ends;
+    ends_before = model.gate_ends;
     configure(0, 32, 4, 1, 12);
     path_checked = 1;
     path_drops_expected = 1;
@@ -1421,7 +1423,7 @@ module lca_tb;
     run_low_percent = 100;
     plan_all(2, 128);
     run_traffic();
-    ends = model.gate_ends;
+    ends = model.gate_ends - ends_before;
     if (path_lost.size() != ends / CHANNELS)
       fail($sformatf("%0d words dropped in %0d bursts", path_lost.size(), ends / CHANNELS));
     foreach (path_lost[n])
@@ -1483,6 +1485,10 @@ module lca_tb;
       "reset_sweep": test_reset_sweep();
       "drain_bound": test_drain_bound();
       "drain_beyond": test_drain_beyond();
+      "drain": begin
+        test_drain_bound();
+        test_drain_beyond();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
