@@ -10,6 +10,10 @@ The block is not signed off until the sign-off run passes on the layout that
 the views were written from. The README gives the current state. Views written
 before that are for floorplanning and early timing only.
 
+Runs 07, 08 and 09 built the same layout from the frozen RTL (final DEF md5
+580c1e68), and run 09 is the release. Each figure below names the run that
+measured it.
+
 Views
 -----
 
@@ -50,9 +54,9 @@ therefore has a file for each corner. The files keep both clocks propagated,
 the mode's case settings, the derates, the driving cells and loads, and every
 exception, with each cell and pin named as in ``lca.v``. They need nothing but
 the netlist, the SPEF of the same corner and the kit's Liberty of that corner,
-the SRAM's typical view included. OpenSTA read them in that way and gave
-sign-off's worst setup and hold slack within 0.01 ps in both modes at both
-corners.
+the SRAM's typical view included. OpenSTA read them in that way on the run 07
+layout and gave sign-off's worst setup and hold slack within 0.01 ps in both
+modes at both corners.
 
 ``make handoff`` times each mode and corner again, in a session of its own
 that reads only those files. It fails where the worst setup or hold slack
@@ -111,8 +115,8 @@ timing of the function ports where a margin of a few ps matters.
 Ports
 -----
 
-Pin positions are in um from the block's lower left corner. The outline is
-420.282 by 84.24 um.
+Pin positions are in um from the block's lower left corner, as placed in the
+run 09 layout. The outline is 420.282 by 84.24 um.
 
 ======  =====  =====  ===================  ===============================================
 edge    pins   layer  span                 ports
@@ -206,19 +210,19 @@ M9 straps. Over the block its M9 straps must lie on the block's own, net for
 net, or stop at the edge and meet the straps' ends. The top's M8 stops at the
 block's edge.
 
-Our static drop on the final layout (``scripts/ir_drop.tcl``, TT at 0.70 V,
-the workload's activity, 111 mW for the block, wires estimated from the
-placement, fed at all M9 pins) is 6.3 mV
-(0.90%) on ``VDD`` and 7.0 mV (1.00%) on ``VSS``, against a limit of 2%
-for the block. The top's own drop at the block's M9 pins adds to these
-figures.
+Our static drop on the run 09 layout (``scripts/ir_drop.tcl``, TT at
+0.70 V, the workload's activity, 111 mW for the block, wires estimated from
+the placement, fed at all M9 pins) is 6.35 mV (0.91%) on ``VDD`` and 7.32 mV
+(1.05%) on ``VSS``, against a limit of 2% for the block. Sign-off's own drop
+analysis on the same layout gave 0.73%. The top's own drop at the block's M9
+pins adds to these figures.
 
 Scan
 ----
 
 The block has 16 chains, ``scan_in[k]`` to ``scan_out[k]``, 15,661 scan flops
-in all. ``scan_en`` and ``test_mode`` are held at 0 in function, and both are
-1 in shift.
+in all, as the scan shift of run 09 traced them. ``scan_en`` and
+``test_mode`` are held at 0 in function, and both are 1 in shift.
 
 =======  =====  ===============================================================
 chain    flops  note
@@ -291,5 +295,5 @@ Beyond the limit the block goes on and words are lost. Each lost word sets
 ``overflow`` in the ring status, and its lag pair of that gate's sum is gone,
 since the bank entry is cleared all the same. A random ``out_ready`` does not
 meet the limit: at 92% high the bench lost words whenever four channels ended
-gates together. The bench runs test=drain_bound and test=drain_beyond drive
-``out_ready`` at the limit and one low cycle beyond it.
+gates together. The bench run test=drain drives ``out_ready`` at the limit
+and then one low cycle beyond it.

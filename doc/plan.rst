@@ -712,5 +712,9 @@ RTL freeze
 We froze the RTL once the whole sign-off of run 07 passed with no RTL change
 called for. The RTL files are those of commit 7cdabe2, unchanged since. The
 frozen outline is a die and core of 420.282 x 84.24 um (the core fills the
-die), 62.0% utilization at the floorplan and ``LAGS`` = 15. A later RTL
-change needs a reason from a report, a review or a failing test.
+die), 62.0% utilization at the floorplan and ``LAGS`` = 15. The locked
+limits hold that outline as a goal on the die area, 35,404 to 35,405 um2,
+which sign-off checks on every run from run 08 on. A later RTL change needs a
+reason from a report, a review or a failing test. The drain limit of the
+output was added to the specification after the freeze without an RTL change,
+since it states what the frozen block does.

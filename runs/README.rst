@@ -99,3 +99,13 @@ add 702 um2 each). Each run has a record beside this table.
      - 0
      - 75,100
      - 11,878
+   * - 09 release 1.0, clean checkout
+     - 15
+     - SIGNOFF PASS (release)
+     - +22.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 75,100
+     - 11,878

@@ -10,60 +10,79 @@ spectral estimator. A register ring on its own 100 MHz clock sets the
 sequencer and reads the status. It is one flat ASAP7 block in a 5:1 strip,
 with `LAGS` = 15 lags and 15 `fakeram_256x64` banks.
 
-![Final layout](doc/layout.png)
+![Final layout: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout.png)
 
-The picture is generated: `make final` draws it with `flow/picture.tcl` into
-`build/lca/final.png`, and `doc/layout.png` is a copy of the one from run 07.
+The picture is generated. `make final` draws it with `flow/picture.tcl` into
+`build/lca/final.png`, and `doc/layout.png` is the one from run 09. It shows
+the cells without fill, the banks, the signal pins (front end north, output
+south, clocks, ring and scan west) and only the clock trunk and the first
+branches of each clock tree.
 
-## State
+## Release 1.0
 
-The block is signed off. `make signoff` (run 07) gave `SIGNOFF PASS lca` on
-the final layout built from commit 59085b5, and the own checks passed on that
-layout: the layout check, the per-slice broadcast report, the SLVT share, the
-scan shift through all 16 chains, the unknown-state run, equivalence and the
-static drop. The RTL is frozen at that commit (see `doc/plan.rst`, RTL freeze).
-Figures below are from run 07 unless the row says otherwise. Paths through
+Release 1.0 is commit 496abb2. Run 09 built it from a clean checkout
+with an empty build folder: `make signoff SIGNOFF_FLAGS=--release` gave
+`SIGNOFF PASS lca` with nothing pending and its figures within 2% of the
+record that run 08 wrote, the own checks passed, and
+`make handoff RUN=09` wrote every hand-off view and timed it within 2 ps of
+sign-off (`runs/09-release.rst`). The RTL is frozen at 7cdabe2. Paths through
 the SRAMs rest on the kit's typical-only SRAM view, derated by 10%, and are
 estimates in that sense.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 667 ps at SS, 0.63 V, 100 C, 5% OCV | setup +22.2 ps at SS, +109.0 at TT, +152.1 at FF | run 07 |
-| hold | met at SS and FF | +18.0 ps at SS, +3.6 ps at FF, both modes | run 07 |
-| shift mode | 100 MHz, 16 chains of at most 1,000 flops | setup +659.7 ps at SS; 16 chains of 979 (one of 976), 15,661 scan flops | run 07 |
-| ring clock | 100 MHz, asynchronous | every crossing listed and bounded by one core period | run 07 |
-| port budgets | inputs 300 ps, `out_ready` 333 ps, outputs 267 ps, ring 4 ns | met; port registers within 7.0 ps of the mean arrival | run 07 |
-| broadcast per slice | non-negative setup slack, no exception | worst enable +203.2 ps, worst sample +148.4 ps at SS over 15 slices | run 07, `build/lca/slices.txt` |
-| throughput | 1,394 MS/s (93% valid on 667 ps) | 1,394 MS/s (`FIGURE msps`) | run 07 |
-| lags | 8 to 18, nearest 82,000 placed cells | 15 (16 exceeds the scan budget) | run 03 |
-| placed cells | about 82,000 (estimate) | 75,100 | run 07 |
-| outline | 5:1 from 62% utilization | 420.28 x 84.24 um (4.99:1), 62.0% at the floorplan, 63.7% placed | run 07 |
-| layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 | run 07 |
-| SLVT share | at most 28% of cells | 6.27% | run 07 |
-| static IR drop | 2% a rail at 2.5 mW a bank | sign-off 0.73%; own run 0.90% VDD, 1.00% VSS | run 07 |
-| clock-pin slew | 60 ps at TT | 28.2 ps | run 07 |
-| DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router violations | run 07 |
-| power | | 96.6 mW on the workload at TT (41.2 mW in the banks) | run 07 |
+| target | specification | measured in run 09 |
+|---|---|---|
+| core clock | 667 ps at SS, 0.63 V, 100 C, 5% OCV | setup +22.2 ps at SS, +109.0 at TT, +152.1 at FF |
+| hold | met at SS and FF | +18.0 ps at SS, +3.6 ps at FF, both modes |
+| shift mode | 100 MHz, 16 chains of at most 1,000 flops | setup +659.7 ps at SS; 16 chains of 979 (one of 976), 15,661 scan flops |
+| ring clock | 100 MHz, asynchronous | every crossing listed and bounded by one core period |
+| port budgets | inputs 300 ps, `out_ready` 333 ps, outputs 267 ps, ring 4 ns | met; port registers within 7.0 ps of the mean arrival |
+| broadcast per slice | non-negative setup slack, no exception | worst enable +203.3 ps, worst sample +148.5 ps at SS over 15 slices |
+| throughput | 1,394 MS/s (93% valid on 667 ps) | 1,394 MS/s (`FIGURE msps`) |
+| lags | 8 to 18, nearest 82,000 placed cells | 15 (16 exceeds the scan budget, run 03) |
+| placed cells | about 82,000 (estimate) | 75,100 |
+| outline | 5:1 from 62% utilization, die 35,404 to 35,405 um2 | 420.282 x 84.24 um (4.99:1), 35,404.6 um2, 62.0% at the floorplan, 63.7% placed |
+| layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply pins on M9 |
+| SLVT share | at most 28% of cells | 6.27% |
+| static IR drop | 2% a rail at 2.5 mW a bank | sign-off 0.73%; own run 0.91% VDD, 1.05% VSS |
+| clock-pin slew | 60 ps at TT | 28.2 ps |
+| DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router violations |
+| output drain | stated for the estimator | at most 6 low `out_ready` cycles in a run of `out_valid`; bench run test=drain passes at the limit and one low cycle beyond it |
+| hand-off views | usable outside the repository | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes at both corners; flat timing of the views within 0.4 ps of sign-off |
+| power | | 96.6 mW on the workload at TT (41.2 mW in the banks) |
+
+Closed in this release:
+
+- The frozen outline is a goal of the locked limits, and sign-off measures
+  it on every run.
+- The output drain is specified as the estimator's obligation, derived in
+  `doc/plan.rst` (Drain limit) and tested at the limit and one low cycle
+  beyond it, where the bench's model names every dropped word.
+- The hand-off constraints name no file of this repository or of the
+  sign-off installation, and `make handoff` shows that they, the netlist,
+  the SPEF and the kit's Liberty alone give sign-off's slack.
+- The layout checks beside sign-off run in the place-and-route tool
+  (`tools/README.rst` says where an open tool stands in, and why).
 
 What stays open, with its reason:
 
-- The block places 75,100 cells against the planned 82,000. The count was an
-  estimate, and `LAGS` = 16 would need 16,539 flops against the 16,000 that
-  16 chains of 1,000 hold (run 03).
-- Three mutants of the last draw survive. Each was worked through and no
+- `LAGS` is 15, not the planned 16, and the block places 75,100 cells
+  against the planned 82,000. The count was an estimate, and `LAGS` = 16
+  would need 16,539 flops against the 16,000 that 16 chains of 1,000 hold
+  (run 03).
+- Three mutants of sign-off's draw survive. Each was worked through and no
   stimulus within the specification shows it: the reset value of an active
   phasor that every shot start overwrites, one extra valid pulse in slice 2
   right after reset that no gate sum reads, and a queue wait that can only
   delay an update within the specification's bound (`runs/07-signoff.rst`).
 - The SRAM has a typical timing view only and no layout in the kit, so paths
   through it are estimates (10% derate) and the GDS holds it as an abstract.
-- With four channels ending last-shot gates together and the estimator ready
-  in only 92% of cycles at random, the 8-word buffer can overflow. The block
-  then drops words and sets `overflow`, as specified. `doc/integration.rst`
-  gives the figure for the estimator.
 - The DRC deck runs on a sample of the die's windows (78 of 387 a run). Runs
-  with seeds 2 and 3 drew other windows and found nothing.
-
+  with seeds 2 and 3 drew other windows and found nothing (run 07).
+- The drain limit binds the estimator. Beyond 6 low cycles in a run of
+  `out_valid` the block drops words and sets `overflow`, as specified. That a
+  dropped word's bank entry is still cleared cannot be seen at the ports,
+  since a new integration never reads an old entry, so the bench checks only
+  that the next integration's sums are fresh.
 
 ## Documents
 
@@ -73,6 +92,7 @@ What stays open, with its reason:
 | `doc/plan.rst` | the specification with its pipeline, floorplan, clocking and budgets |
 | `doc/design_review.rst` | review findings, fixes and the test or run that covers each |
 | `doc/integration.rst` | notes for the top-level owner and the hand-off views |
+| `doc/handoff_timing.rst` | model and clock-latency tables, generated by `make handoff` |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, with versions |
 
@@ -87,7 +107,7 @@ configured in `signoff/lca.toml` with the specification's limits in
 | command | what it does |
 |---|---|
 | `make final` | synthesis, floorplan, grid, placement with scan, clock tree, route, ECO, final layout, GDS and picture in `build/lca` |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make handoff` | the hand-off views from the signed-off layout (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of each mode and corner), the generated tables of `doc/handoff_timing.rst`, and flat timing of the views against sign-off's figures; `RUN=NN` names the run in the tables |
 | `make signoff` | the sign-off command on the final layout, then the own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
@@ -97,3 +117,11 @@ through detailed routing and the final layout, the early sign-off on the
 placed layout, the layout check and its failing case, equivalence, the
 unknown-state run, the SLVT share and the scan shift, and ends with a line
 `N passed, M failed`.
+
+A release is built from a clean checkout with an empty `build/`:
+`make signoff SIGNOFF_FLAGS=--release`, then `make handoff RUN=NN`. The first
+rebuilds everything from the RTL and signs it off against the release bars,
+and the second needs sign-off's extraction of that layout. The sign-off
+command refuses `--record` together with `--release`, so a run with
+`--record` on the same layout writes `runs/signoff.csv` first, and the
+release compares its figures with it.
