@@ -4,6 +4,7 @@ set -uo pipefail
 out_dir=$1
 netlist=$2
 threads=${THREADS:-4}
+tb_dir=${TB_DIR:-tb}
 scripts=$(cd "$(dirname "$0")/../scripts" && pwd -P)
 mkdir -p "$out_dir"
 rm -f "$out_dir"/*.log "$out_dir/summary.txt"
@@ -19,7 +20,7 @@ report() {
 shift_netlist() {
   local name=$1 netlist=$2 chains=$3
   poppy sim --top scan_tb --threads "$threads" -nospecify --cache "$out_dir/cache" \
-    -v "$out_dir/cells.v" "$netlist" tb/fakeram_256x64.sv tb/scan_tb.sv $(cat "$chains") \
+    -v "$out_dir/cells.v" "$netlist" "$tb_dir/fakeram_256x64.sv" "$tb_dir/scan_tb.sv" $(cat "$chains") \
     > "$out_dir/$name.log" 2>&1
 }
 

@@ -5,6 +5,7 @@ out_dir=$1
 netlist=$2
 shift 2
 threads=${THREADS:-4}
+tb_dir=${TB_DIR:-tb}
 scripts=$(cd "$(dirname "$0")/../scripts" && pwd -P)
 seq_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$out_dir"
@@ -16,7 +17,7 @@ simulate() {
   local name=$1
   shift
   poppy sim --top xcheck_tb --threads "$threads" -nospecify --cache "$out_dir/cache" \
-    "$@" tb/fakeram_256x64.sv tb/xcheck_tb.sv > "$out_dir/$name.log" 2>&1
+    "$@" "$tb_dir/fakeram_256x64.sv" "$tb_dir/xcheck_tb.sv" > "$out_dir/$name.log" 2>&1
 }
 
 verdict() {
