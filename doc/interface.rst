@@ -317,8 +317,10 @@ two cycles later.
 Ring register map
 -----------------
 
-The ring register has ``W = 48 + LAGS`` bits (63 at ``LAGS = 15``). On each
-rising ``ring_clk`` edge:
+The ring register has ``W = 48 + LAGS`` bits (63 at ``LAGS = 15``) in
+release 1.0. Release 1.1 adds the drop record above them, so that
+``W = 72 + LAGS`` (87 at ``LAGS = 15``) and every bit of release 1.0 keeps its
+position. On each rising ``ring_clk`` edge:
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +396,27 @@ reads the old contents in the same order.
      - ``update_lost``
      - clear mask
      - the ring rejected an update (buffer full or crossing held)
+   * - ``58 + LAGS``:``48 + LAGS``
+     - ``drop_count`` (1.1)
+     - ignored
+     - output words dropped since ``overflow`` was last cleared, 0 to 2,047
+   * - ``63 + LAGS``:``59 + LAGS``
+     - ``drop_lag`` (1.1)
+     - ignored
+     - ``out_lag`` of the first word dropped, ``2j``
+   * - ``69 + LAGS``:``64 + LAGS``
+     - ``drop_gate`` (1.1)
+     - ignored
+     - ``out_gate`` of the first word dropped
+   * - ``71 + LAGS``:``70 + LAGS``
+     - ``drop_channel`` (1.1)
+     - ignored
+     - ``out_channel`` of the first word dropped
 
 Update. A rising ``ring_clk`` edge with ``ring_upd`` high:
 
-1. pushes bits ``W-1:0`` (config field and clear mask) as one word into a
+1. pushes bits ``46 + LAGS:0`` (config field and the clear mask of the core's
+   flags) as one word into a
    four-word buffer toward the core, unless the buffer is full or the crossing
    is held (see Resets), in which case the word is dropped and
    ``update_lost`` is set;
@@ -412,6 +431,43 @@ the update itself. The core's flags are cleared when the core takes the word,
 within 4 ring periods. The status copy lags the core's flags by at most 6
 ring periods, so a snapshot taken soon after a clear can still show the
 cleared flag.
+
+Drop record (release 1.1). The core keeps the tag (channel, gate and lag) of
+the first output word dropped since ``overflow`` was last cleared, and the
+number of words dropped since then. The record changes at the same edge as
+the ``overflow`` flag and follows its rules:
+
+- a dropped word counts one, at the edge at which it sets ``overflow``. With
+  ``drop_count`` at 0, the word's tag is taken as the first and the count
+  becomes 1. Otherwise the tag holds and the count rises by 1, up to 2,047,
+  where it stays;
+- the ``overflow`` bit of the clear mask clears the whole record when the
+  core takes the word, at the same edge as the flag. A drop that sets
+  ``overflow`` in that cycle stays, as the first word with a count of 1;
+- ``drop_count`` is 0 exactly when ``overflow`` is clear, and the tag fields
+  then read 0. A core reset clears the record.
+
+The record crosses in the same status word as the flags, so every snapshot
+shows the record and ``overflow`` of one core cycle. The bits at positions
+``W - 1:48 + LAGS`` that the host writes are ignored; the buffer toward the
+core still carries bits ``46 + LAGS:0``.
+
+The record is exact for the core, but a host sees it through the crossing.
+The core applies a clear within 4 ring periods of its update, and a snapshot
+shows the core as it stood up to 6 ring periods before its update. Drops in
+those windows may or may not be counted, and the first tag after a clear can
+be any drop in the window of the clear. Each snapshot equals the record of one
+core cycle in its window.
+
+A host must shift exactly ``W`` bits between updates. A host that shifts 63
+bits, the width of release 1.0, still reads every field of release 1.0 first
+and in place, but leaves the top 24 bits of the old contents in bits 23:0, so
+its next update pushes a config word whose bits 23:0 come from the old record
+and whose bits ``46 + LAGS``:24 are its own bits 22 + LAGS to 0. A host of
+release 1.0 must therefore not update a block of release 1.1. A host can
+measure ``W`` without an update: it shifts in zeros for more than 87 bits,
+then a single 1, and counts the further shifts until the 1 appears at
+``ring_out``.
 
 Config word. The core takes each word from the buffer in order and first
 applies its clear mask. It then checks the settings: a ``length_m1`` below 31
@@ -462,8 +518,9 @@ Core reset (``rst_n`` low):
 - ``out_valid`` is low, ``out_ready`` and the sample and phasor ports are
   ignored;
 - the sequencer is disabled with all settings zero, every phasor is
-  ``(2047, 0)``, the core's flags, the output buffer and all bank update state
-  are cleared, and every bank entry counts as unwritten;
+  ``(2047, 0)``, the core's flags, the drop record (1.1), the output buffer
+  and all bank update state are cleared, and every bank entry counts as
+  unwritten;
 - the crossing is held, so ring updates are rejected and set ``update_lost``,
   and the status copy reads zero once the core's cleared flags have crossed.
 
@@ -471,8 +528,10 @@ Ring reset (``ring_rst_n`` low):
 
 - the ring register, ``ring_out`` and ``update_lost`` are cleared and the
   ring ports are ignored;
-- the core keeps running and keeps its settings, flags and integrations. The
-  crossing is held, and the config buffer is emptied at both ends.
+- the core keeps running and keeps its settings, flags, drop record (1.1)
+  and integrations. The crossing is held, and the config buffer is emptied at
+  both ends. The status copy reads zero until the first snapshot after the
+  crossing is released.
 
 Let ``e0`` be the first rising ``clk`` edge that samples ``rst_n`` high. A
 sample or phasor presented at edge ``e0 + 4`` or later is taken, one at
@@ -522,6 +581,10 @@ Requests that meet
      - dropped, ``update_lost`` set
    * - status clear and the flag's event in the same cycle
      - the flag stays set
+   * - clear of ``overflow`` and a drop in the same cycle (1.1)
+     - the drop stays in the record as the first, with a count of 1
+   * - drop with ``drop_count`` at 2,047 (1.1)
+     - the record is unchanged
    * - core reset during a transfer on the output
      - ``out_valid`` falls; the word is not delivered
    * - ring reset during shifting or an update

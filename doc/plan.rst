@@ -389,7 +389,7 @@ Ring and crossings
 ------------------
 
 The ring register (``W = 48 + LAGS`` bits, 63 at ``LAGS = 15``, map in the
-specification) sits by the west edge. ``ring_out`` is driven from ``reg[0]``
+specification) has its ports on the west edge. ``ring_out`` is driven from ``reg[0]``
 about 420 um to the east pin, with 6 ns of the ring period, and is held low
 while the ring is in reset.
 
@@ -572,7 +572,9 @@ The centre column holds no SRAM and runs from 196.84 to 241.16 um. Its middle
 at 219.0 um lies 8.86 um east of the die's middle, half a bank with its back
 halo, since the east side has one bank less. ``lca_input`` and ``lca_seq``
 sit at its north end by the input pins, ``lca_ofifo`` and ``lca_collect`` at
-its south end by the 143 output pins. ``lca_ring`` sits by the west edge.
+its south end by the 143 output pins. ``lca_ring`` has its ports on the west
+edge, and the placer put its registers between those pins and the sequencer,
+at x 120 to 160 um (run 09).
 
 ===============  =====  ===================================================================
 edge             pins   ports
@@ -718,3 +720,116 @@ which sign-off checks on every run from run 08 on. A later RTL change needs a
 reason from a report, a review or a failing test. The drain limit of the
 output was added to the specification after the freeze without an RTL change,
 since it states what the frozen block does.
+
+
+Release 1.1: drop record
+------------------------
+
+Release 1.0 sets ``overflow`` when an output word is dropped, but the host
+cannot tell which word it was, so the estimator cannot mark the gate that
+lost a lag pair. Release 1.1 adds a drop record to the status: the tag of the
+first word dropped since ``overflow`` was last cleared and a saturating count
+of the words dropped since then. The specification gives the fields and their
+rules (Ring register map, Drop record). The record names the first loss
+exactly. The estimator knows which pairs of each gate it received, so a count
+above what is missing from the first gate tells it that later gates of the
+same poll lost words too, and those gates are marked as well.
+
+The change is an ECO on the routed database of release 1.0. The RTL and the
+scripts of release 1.0 stay as they are, so that make still rebuilds its
+database. The RTL change and the bench's change are patches in ``eco/``,
+which make applies to a copy.
+
+==================  ====  ==================================================
+field               bits  source
+==================  ====  ==================================================
+``drop_count``      11    counts the ``overflow`` events, saturates at 2,047
+``drop_lag``        5     ``out_lag`` of the dropped word (bit 0 always 0)
+``drop_gate``       6     ``out_gate`` of the dropped word
+``drop_channel``    2     ``out_channel`` of the dropped word
+==================  ====  ==================================================
+
+Count width. Two updates of a host that polls as fast as the ring allows are
+``W + 1`` = 88 ring periods apart. A snapshot shows the core up to 6 ring
+periods before its update, and a clear reaches the core up to 4 ring periods
+after its update, so the drops counted between a snapshot and the clear that
+follows it span at most 88 + 6 + 4 = 98 ring periods, or 1,470 core cycles.
+We bound the drops by one word a cycle, which holds for any settings, so at
+most 1,470 words; 11 bits count 2,047. The gate lengths give a tighter bound
+(at most ``P`` words per 32 samples, about 430 words), and 9 bits would then
+do, but that bound rests on settings and on ``P``, which the host and
+``LAGS`` change. A host that polls more slowly reads 2,047 as "at least
+2,047".
+
+Registers. The output buffer keeps the tag of the word pushed in each cycle,
+so that the record sees the tag of a dropped word one cycle after the drop,
+together with the registered ``overflow`` event that also sets the flag. A
+new unit ``lca_drop_record`` holds the first tag and the count. It takes the
+same event, the same clear (``cfg_valid`` and the ``overflow`` bit of the
+mask) and the same reset stage (``rst_centre``) as the core flags, so the
+record and ``overflow`` change at the same edge. The record joins the core
+flags as the status word, so the hold register of the status handshake grows
+from 18 to 42 bits, and the ring's status copy with it. The ring register
+grows by 24 bits. The config buffer is unchanged: it carries bits 61:0, since
+the record has no clear-mask bit of its own. Synthesis keeps every register,
+so the constant bit 0 of the lag stays as a flop in each copy.
+
+=====================  ======  ====  ================================================
+unit                   flops   clock placed near
+=====================  ======  ====  ================================================
+pushed tag             13      clk   the tag registers of ``lca_collect``
+``lca_drop_record``    24      clk   the core flags
+status hold            24      clk   the present hold register
+status copy            24      ring  the present copy
+ring register          24      ring  the present ring register
+=====================  ======  ====  ================================================
+
+In run 09 the ring register, the status hold and copy, the core flags and
+the ``overflow`` flop stand together at x 120 to 160 um and y 72 to 84 um,
+and the tag registers of ``lca_collect`` at x 215 to 240 um by the south
+edge. Each new cell starts at the mean place of the cells on its nets and is
+legalized into a free site nearby, with every released cell locked.
+
+Crossing. The status word grows to 42 bits. The hold register keeps each
+snapshot still from its request toggle until the acknowledge, as before, and
+the same ``set_max_delay`` of 667 ps and ``set_false_path -hold`` cover the
+new bits, whose names match the present patterns. The constraints are read
+again once the new cells exist, since they find cells by name. A snapshot
+holds the record and ``overflow`` of one core cycle. Drops between the core
+cycle of the snapshot that a host reads and the moment its clear reaches the
+core are cleared unseen, as for every sticky flag of release 1.0.
+
+Scan. The 109 new flops are scan flops. The 48 on ``ring_clk`` extend the
+ring part of chain 0 in front of the lockup latch, in a path from its last
+ring flop, which keeps the order of chain 0 (ring flops, latch, core flops).
+Chain 0 then holds 1,027 flops, so the 27 core flops of chain 0 nearest its
+band's upper edge move to the nearest places with room in other chains. Each
+of the 61 new core flops goes in after the nearest released core flop whose
+chain has room. A flop is put in or taken out only where a scan output feeds
+the next scan input directly, so no hold buffer of a chain is left behind,
+and no chain end changes. 15,661 and 109 flops make 15,770, up to 986 a chain
+if balanced, and every chain stays at or under 1,000.
+
+Cells. The patch comes from the patched synthesis: 109 flops and the gates of
+their input cones, and of the one released register whose cone changes.
+Gates whose function and inputs the layout already has are taken from it (26
+of 280), which leaves 254 gates, 97 of them inverters because the scan flop
+gives only QN. With up to 20 hold buffers the change adds about 380 cells to
+the 75,100 of release 1.0. The only released logic that changes is the shift
+input of ring register bit 62 (``47 + LAGS``), which took ``ring_in`` and now
+takes bit 63. Its old cone, two gates and two buffers, drives nothing once
+the new cone is in and is removed.
+
+ECO steps. The script reads release 1.0's final database, takes out the fill,
+locks every released cell, builds the new cells and nets from the patch,
+sweeps the old cone, places and legalizes the new cells, connects each new
+flop to the leaf clock net and the scan enable of the nearest released flop
+of its clock, stitches the chains, reads the constraints again, and routes
+the changed nets after taking off their wires. On the extracted wires, setup
+repair may size new cells and add buffers, and hold is mended only at the
+ends that miss, new ends to the flow's 5 ps margin, with one buffer in front
+of each per pass. Fill, GDS and picture follow as in release 1.0.
+
+Targets of the change, set before its first sign-off run: at most 400 cells
+added, no released cell moved, and only the four cells of the old cone
+removed. Every limit of release 1.0 still holds.
