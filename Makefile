@@ -91,13 +91,15 @@ RUN ?=
 SIGNOFF_REPORT ?= build/signoff/lca/report.json
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss ff,lca_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := lca.gds lca.lef lca.v lca_ss.lib lca_ff.lib lca_ss.spef lca_ff.spef $(HANDOFF_SDC)
-$(eval $(call stamp,handoff,$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_corner.tcl scripts/handoff_doc.py $(TIMING_HOOK) $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/FF.spef $(SIGNOFF_REPORT),$(BUILD)/final.def))
+HANDOFF_DOC ?= doc/handoff_timing.rst
+LAYOUT_READY ?= $(BUILD)/final.def
+$(eval $(call stamp,handoff,$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_corner.tcl scripts/handoff_doc.py $(TIMING_HOOK) $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/FF.spef $(SIGNOFF_REPORT),$(LAYOUT_READY)))
 
 SIGNOFF_OF_LAYOUT = grep -q "\"$(BUILD)/final.def\": \"$$(sha256sum $(BUILD)/final.def | cut -d' ' -f1)\"" $(SIGNOFF_REPORT) \
   || { echo "FAIL $(SIGNOFF_REPORT) is not sign-off's report on $(BUILD)/final.def"; exit 1; }
 
-handoff: final $(HANDOFF)/lca_ff.lib
-	@for view in $(HANDOFF_VIEWS:%=$(HANDOFF)/%) doc/handoff_timing.rst; do \
+handoff: $(if $(LAYOUT_READY),final) $(HANDOFF)/lca_ff.lib
+	@for view in $(HANDOFF_VIEWS:%=$(HANDOFF)/%) $(HANDOFF_DOC); do \
 	  test $$view -nt $(BUILD)/final.odb -a $$view -nt $(BUILD)/final.gds || { echo "FAIL $$view is missing or older than the layout"; exit 1; }; \
 	done
 	@$(HANDOFF_TIMING)
@@ -117,7 +119,7 @@ $(HANDOFF)/lca_ff.lib: $(BUILD)/handoff.sums
 	done; done
 	CORNER=SS TIMING_HOOK=$(TIMING_HOOK) $(call layout,$(BUILD),handoff_ss,flow/handoff_corner.tcl) > /dev/null
 	CORNER=FF TIMING_HOOK=$(TIMING_HOOK) $(call layout,$(BUILD),handoff_ff,flow/handoff_corner.tcl) > /dev/null || { rm -f $@; exit 1; }
-	RUN=$(RUN) $(STREAM) scripts/handoff_doc.py $(BUILD)/final.odb $(SIGNOFF_REPORT) $(BUILD)/handoff_ss.figures $(BUILD)/handoff_ff.figures doc/handoff_timing.rst || { rm -f $@; exit 1; }
+	RUN=$(RUN) $(STREAM) scripts/handoff_doc.py $(BUILD)/final.odb $(SIGNOFF_REPORT) $(BUILD)/handoff_ss.figures $(BUILD)/handoff_ff.figures $(HANDOFF_DOC) || { rm -f $@; exit 1; }
 
 # Each mode and corner is timed in a fresh session from the hand-off views and the kit alone.
 # Its worst setup and hold slack must lie within 2 ps of sign-off's. HANDOFF_SDC_DIR points it
@@ -148,47 +150,56 @@ HANDOFF_BAD = rm -rf $(BUILD)/handoff_bad && mkdir -p $(BUILD)/handoff_bad && cp
   || { echo "FAIL the comparison passed constraints without the out_ready input delay"; exit 1; }
 
 # CHECKS BESIDE SIGN-OFF
+# Each check reads the layout and synthesis of BUILD, which it first brings up to date. Release
+# 1.1 runs them on its own build with these prerequisites empty.
 SLVT_LIMIT ?= 28
+SYNTH_READY ?= $(BUILD)/synth.v
+TB_DIR ?= tb
+DESIGN ?= design.json
 
-equiv: $(BUILD)/final.def
+equiv: $(LAYOUT_READY)
 	THREADS=$(CHECK_THREADS) $(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/final.v $(BUILD)/synth_stages $(RTL)
 
-xcheck: $(BUILD)/synth.v
-	THREADS=$(CHECK_THREADS) $(XCHECK_RUN) $(BUILD)/xcheck $(BUILD)/synth.v $(RTL)
+xcheck: $(SYNTH_READY)
+	TB_DIR=$(TB_DIR) THREADS=$(CHECK_THREADS) $(XCHECK_RUN) $(BUILD)/xcheck $(BUILD)/synth.v $(RTL)
 
-slvt: $(BUILD)/final.def
+slvt: $(LAYOUT_READY)
 	@LAYOUT_DEF=$(BUILD)/final.def SLVT_LIMIT=$(SLVT_LIMIT) $(PNR_CHECK) scripts/slvt_share.tcl > $(BUILD)/slvt.log 2>&1; \
 	  status=$$?; grep -v -e '^\[INFO' -e 'generated-by' $(BUILD)/slvt.log | tee $(BUILD)/slvt.txt; exit $$status
 
-scan-sim: $(BUILD)/final.def
-	THREADS=$(CHECK_THREADS) $(SCAN_SIM_RUN) $(BUILD)/scan $(BUILD)/final.v
+scan-sim: $(LAYOUT_READY)
+	TB_DIR=$(TB_DIR) THREADS=$(CHECK_THREADS) $(SCAN_SIM_RUN) $(BUILD)/scan $(BUILD)/final.v
 
 # Broadcast slack per slice at SS, with the parasitics that sign-off extracted from the final
 # layout; it fails where that extraction is missing or older than the layout.
 SLICES_SPEF ?= build/signoff/lca/parasitics/SS.spef
-slices: $(BUILD)/final.def
+slices: $(LAYOUT_READY)
 	@test -f $(SLICES_SPEF) -a $(SLICES_SPEF) -nt $(BUILD)/final.def || { echo "FAIL no extraction of the final layout at $(SLICES_SPEF)"; exit 1; }
 	LAYOUT_DEF=$(BUILD)/final.def SPEF=$(SLICES_SPEF) REPORT=$(BUILD)/slices.txt $(PNR_CHECK) scripts/slice_slack.tcl > $(BUILD)/slices.log 2>&1; \
 	  status=$$?; cat $(BUILD)/slices.txt; exit $$status
 
 # Static drop at 2.5 mW a bank with the workload's activity
-irdrop: $(BUILD)/final.def
-	$(STREAM) scripts/workload_activity.py $(BUILD)/activity $(BUILD)/synth_registers.tsv $(BUILD)/activity.tcl > $(BUILD)/activity.log 2>&1
+irdrop: $(LAYOUT_READY)
+	DESIGN=$(DESIGN) $(STREAM) scripts/workload_activity.py $(BUILD)/activity $(BUILD)/synth_registers.tsv $(BUILD)/activity.tcl > $(BUILD)/activity.log 2>&1
 	LAYOUT_DEF=$(BUILD)/final.def ACTIVITY=$(BUILD)/activity.tcl OUT_DIR=$(BUILD)/irdrop $(PNR_CHECK) scripts/ir_drop.tcl > $(BUILD)/irdrop.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(BUILD)/irdrop.log | tail -20; exit $$status
 
-layout-check: $(BUILD)/final.def
+layout-check: $(LAYOUT_READY)
 	LAYOUT_DEF=$(BUILD)/final.def STAGE=route LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl
 
 # SIGN-OFF
 # The command judges the final layout; the own checks cover what it does not measure. Every
 # step runs, and the target fails if any of them failed.
+# Release 1.0 is judged first, unchanged, and then release 1.1 with its own configuration and
+# the same checks on its own build.
 OWN_CHECKS := layout-check slices slvt scan-sim xcheck equiv irdrop
 signoff: SHELL := /bin/bash
-signoff: final
+signoff: final eco-final
 	@failed=0; \
 	$(SIGNOFF) run signoff/lca.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; done; \
+	$(SIGNOFF) run signoff/lca_eco.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(OWN_CHECKS); do $(ECO_CHECK) $$check || { echo "FAIL release 1.1 $$check"; failed=1; }; done; \
 	exit $$failed
 
 # LANDING CHECKS
@@ -241,5 +252,77 @@ ci:
 	@$(call ci_test,bad_slvt,$(BAD_SLVT))
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 
+# RELEASE 1.1
+ifneq ($(BUILD),build/lca_eco)
+# The drop record is an ECO on the routed database of release 1.0, which the rules above still
+# build unchanged. The patches in eco/ apply to a copy of the RTL and the bench, and the copy's
+# synthesis is the reference for equivalence. Stages keep content stamps as above.
+ECO := build/lca_eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(sort $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL) $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES))))
+
+define eco_stamp
+$(ECO)/$(1).sums: FORCE | $(3)
+	@mkdir -p $(ECO)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco_stamp,src,$(RTL) $(wildcard tb/*) $(ECO_PATCHES)))
+$(eval $(call eco_stamp,synth,$(ECO_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(ECO_SRC)/applied))
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(ECO)/src.sums
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(ECO)/synth.v
+$(ECO)/synth.v: $(ECO)/synth.sums
+	$(call synthesize,$(ECO),$(FUNC_SDC),$(ECO_RTL)) 2> $(ECO)/synth.log
+	@sed -n 2,5p $(ECO)/synth_results.txt
+
+# The patch: cones of the new and changed registers, read from the patched synthesis
+$(eval $(call eco_stamp,cones,$(ECO)/synth.v $(BUILD)/synth.v $(BUILD)/final.v scripts/eco_cones.py,$(ECO)/synth.v $(BUILD)/final.def))
+$(ECO)/cones.tcl: $(ECO)/cones.sums
+	$(STREAM) scripts/eco_cones.py $(ECO)/synth.v $(BUILD)/final.v $(FLOW_HOME)/platforms/asap7/lef $@ $(BUILD)/synth.v | tee $(ECO)/cones.log
+
+# The patch on release 1.0's final database, placed, stitched and routed
+$(eval $(call eco_stamp,eco,$(ECO)/cones.tcl $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/eco_drop_record.tcl,$(ECO)/cones.tcl))
+$(ECO)/eco.def: $(ECO)/eco.sums
+	RELEASED_DB=$(BUILD)/final.odb CONES=$(ECO)/cones.tcl $(call layout,$(ECO),eco,flow/eco_drop_record.tcl) > /dev/null
+
+$(eval $(call eco_stamp,final,$(ECO)/eco.odb $(FUNC_SDC) $(SETTINGS) $(BACKEND) flow/final.tcl,$(ECO)/eco.def))
+$(eval $(call eco_stamp,gds,$(ECO)/final.def flow/gds_merge.py,$(ECO)/final.def))
+$(eval $(call eco_stamp,picture,$(ECO)/final.def flow/picture.tcl,$(ECO)/final.def))
+
+.PHONY: eco-route eco-final
+eco-route: $(ECO)/eco.def
+eco-final: $(ECO)/final.def $(ECO)/final.gds $(ECO)/final.png
+$(ECO)/final.def: $(ECO)/final.sums
+	$(call layout,$(ECO),final,flow/final.tcl) > /dev/null
+
+$(ECO)/final.gds: $(ECO)/gds.sums
+	$(STREAM) flow/gds_merge.py $(ECO)/final.def $@ > $(ECO)/gds.log
+
+$(ECO)/final.png: $(ECO)/picture.sums
+	BUILD_DIR=$(ECO) $(DRAW) -log $(ECO)/picture.log flow/picture.tcl > /dev/null
+
+# Checks beside sign-off and hand-off views of release 1.1 run the rules above on its build
+ECO_SIGNOFF := build/signoff/lca-eco
+ECO_CHECK = $(MAKE) --no-print-directory BUILD=$(ECO) RTL="$(ECO_RTL)" TB_DIR=$(ECO_SRC)/tb DESIGN=eco/design.json \
+  LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef HANDOFF_SPEF=$(ECO_SIGNOFF)/parasitics \
+  SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_eco.rst
+
+.PHONY: eco-check eco-handoff
+eco-check: eco-final
+	@failed=0; for check in $(OWN_CHECKS); do $(ECO_CHECK) $$check || { echo "FAIL release 1.1 $$check"; failed=1; }; done; exit $$failed
+
+eco-handoff: eco-final
+	$(ECO_CHECK) handoff
+endif
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/lca_eco

@@ -1,4 +1,5 @@
 import json
+import os
 import re
 import subprocess
 import sys
@@ -31,7 +32,7 @@ def run_workload(build: Path) -> Path:
     saif = build / "workload.saif"
     (build / "power_dump.sv").write_text(WRAPPER.format(saif=saif))
     (build / "icg_model.sv").write_text(ICG_MODEL)
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(os.environ.get("DESIGN", "design.json")).read_text())
     files = design["files"] + design["bench"]["files"]
     subprocess.run(
         ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", "4",
