@@ -186,3 +186,99 @@ specification. A phasor written in the same cycle as its channel's shot start
 applies to that shot. Each reset lasts at least 4 ring periods, so that both
 ends of every crossing are reset, and bench runs test=reset cover it at that
 length, alone and together.
+
+Release 1.1
+-----------
+
+The drop record of release 1.1 was reviewed the same way, by two reviewers
+who had only the specification and the plan. They worked a drop in the cycle
+of a clear, drops at and past the count's saturation, a core reset and a ring
+reset alone during a burst of drops, a host reading with the old width, a
+snapshot in the cycle of a record update, the new flops' hold at FF, the
+count width and the scan budget. The rows below keep the faults they showed;
+both found the same first two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A host of release 1.0 shifts 63 bits and updates. The word it pushes
+       is moved up by 24 bits, with the old record in bits 23:0. With the
+       sequencer running at ``L = 32``, ``G = 64``, ``S = 1,024`` it
+       disables the sequencer, loads ``L = 33``, ``G = 9`` and clears flags
+       that the host never read. A polling host cannot avoid updating.
+     - serious
+     - No fix in the block. Rejecting an update after the wrong number of
+       shifts would change the write enable of the released config buffer
+       and the input cones of its 248 flops. The specification states that a
+       release 1.0 host must not update a release 1.1 block, that the old
+       fields still read first and in place, and how a host measures ``W``
+       without an update.
+     - bench run test=ring: old-width read and the width probe
+   * - E2
+     - The new flops join released leaf clock nets and the new gates load
+       released nets (collect's tag registers, the hold and copy enables,
+       the ring register's selects). Release 1.0 had +15.5 ps of setup at
+       SS and +8.6 ps of hold at FF in run 04, and the plan mended hold only
+       on new paths.
+     - moderate
+     - The ECO times the whole block after routing and mends hold at every
+       end that misses, released ends included, with new buffers only. The
+       change's sign-off times every path in both modes at SS and FF.
+     - sign-off of ``lca-eco`` (slack, clocks)
+   * - E3
+     - The plan let chains spill past 1,000 into the next chain, which does
+       not exist after chain 15, and could put a new core flop in the ring
+       part of chain 0, ahead of the lockup latch.
+     - moderate
+     - New ring flops go only in front of the latch; new core flops go after
+       the nearest released core flop of a chain with room; chain 0's excess
+       core flops move to places with room in other chains. No chain end
+       moves.
+     - scan shift simulation of every chain, layout check
+   * - E4
+     - If the flag and the record took the drop or the reset at different
+       edges, a snapshot could show ``overflow`` set with a count of 0, or
+       a clear could leave a count with the flag clear.
+     - minor
+     - The plan states that both take the registered ``overflow`` event,
+       the same clear and the same reset stage.
+     - bench: every snapshot checks that the count is 0 exactly when
+       ``overflow`` is clear
+   * - E5
+     - The count width rested on a window of 92 ring periods. With the
+       snapshot's lag the window is 98 ring periods (1,470 cycles), and
+       gate lengths bound the words far lower (about 430).
+     - minor
+     - The derivation is corrected. The count keeps 11 bits, since the
+       bound of one word a cycle holds for any settings and ``LAGS``.
+     - bench: the count driven past 2,047
+   * - E6
+     - The specification did not say which records a host may see through
+       the crossing. In a burst that drops a word in every cycle, about 60
+       different first tags are legal after a clear.
+     - minor
+     - The specification gives the windows of the clear (4 ring periods)
+       and of the snapshot (6 ring periods).
+     - bench: snapshots are matched within those windows
+   * - E7
+     - The record names only the first word dropped. Eight low cycles at
+       the start of a four-channel burst drop two words of the second gate
+       end, and the record names one.
+     - moderate
+     - No change: the record is the first tag and a count by design. The
+       plan states how the estimator uses it with the pairs it did receive.
+     - reasoning in the plan
+   * - E8
+     - The specification said an update pushes bits ``W-1:0``, and the plan
+       put the ring by the west edge. Neither holds.
+     - minor
+     - The update pushes bits ``46 + LAGS:0``, and the plan gives the ring's
+       place from run 09.
+     - text
