@@ -764,7 +764,11 @@ do, but that bound rests on settings and on ``P``, which the host and
 Registers. The output buffer keeps the tag of the word pushed in each cycle,
 so that the record sees the tag of a dropped word one cycle after the drop,
 together with the registered ``overflow`` event that also sets the flag. A
-new unit ``lca_drop_record`` holds the first tag and the count. It takes the
+new unit ``lca_drop_record`` holds the first tag and the count, with two
+flags beside the count (empty and saturated), so that no wide compare of the
+count stands in front of its own select. The first try without them missed
+setup at SS by 176 ps through an 11-gate chain that tested the count for 0.
+The unit takes the
 same event, the same clear (``cfg_valid`` and the ``overflow`` bit of the
 mask) and the same reset stage (``rst_centre``) as the core flags, so the
 record and ``overflow`` change at the same edge. The record joins the core
@@ -778,7 +782,7 @@ so the constant bit 0 of the lag stays as a flop in each copy.
 unit                   flops   clock placed near
 =====================  ======  ====  ================================================
 pushed tag             13      clk   the tag registers of ``lca_collect``
-``lca_drop_record``    24      clk   the core flags
+``lca_drop_record``    26      clk   the core flags
 status hold            24      clk   the present hold register
 status copy            24      ring  the present copy
 ring register          24      ring  the present ring register
@@ -799,36 +803,41 @@ holds the record and ``overflow`` of one core cycle. Drops between the core
 cycle of the snapshot that a host reads and the moment its clear reaches the
 core are cleared unseen, as for every sticky flag of release 1.0.
 
-Scan. The 109 new flops are scan flops. The 48 on ``ring_clk`` extend the
+Scan. The 111 new flops are scan flops. The 48 on ``ring_clk`` extend the
 ring part of chain 0 in front of the lockup latch, in a path from its last
 ring flop, which keeps the order of chain 0 (ring flops, latch, core flops).
 Chain 0 then holds 1,027 flops, so the 27 core flops of chain 0 nearest its
 band's upper edge move to the nearest places with room in other chains. Each
-of the 61 new core flops goes in after the nearest released core flop whose
+of the 63 new core flops goes in after the nearest released core flop whose
 chain has room. A flop is put in or taken out only where a scan output feeds
 the next scan input directly, so no hold buffer of a chain is left behind,
-and no chain end changes. 15,661 and 109 flops make 15,770, up to 986 a chain
+and no chain end changes. 15,661 and 111 flops make 15,772, up to 986 a chain
 if balanced, and every chain stays at or under 1,000.
 
-Cells. The patch comes from the patched synthesis: 109 flops and the gates of
+Cells. The patch comes from the patched synthesis: 111 flops and the gates of
 their input cones, and of the one released register whose cone changes.
-Gates whose function and inputs the layout already has are taken from it (26
-of 280), which leaves 254 gates, 97 of them inverters because the scan flop
-gives only QN. With up to 20 hold buffers the change adds about 380 cells to
-the 75,100 of release 1.0. The only released logic that changes is the shift
+Gates whose function and inputs the layout already has are taken from it (27
+of 305), which leaves 278 gates, 123 of them inverters because the scan flop
+gives only QN. A clock or scan enable net that would take more than 6 new
+sinks gets a buffer of its own for them (about 8), and hold takes a few
+buffers more, so the change adds about 400 cells to the 75,100 of release
+1.0. The only released logic that changes is the shift
 input of ring register bit 62 (``47 + LAGS``), which took ``ring_in`` and now
 takes bit 63. Its old cone, two gates and two buffers, drives nothing once
 the new cone is in and is removed.
 
 ECO steps. The script reads release 1.0's final database, takes out the fill,
 locks every released cell, builds the new cells and nets from the patch,
-sweeps the old cone, places and legalizes the new cells, connects each new
-flop to the leaf clock net and the scan enable of the nearest released flop
-of its clock, stitches the chains, reads the constraints again, and routes
+sweeps the old cone, places and legalizes the new cells, ties the new flops
+into the clock tree and the scan enable, stitches the chains, reads the constraints again, and routes
 the changed nets after taking off their wires. On the extracted wires, setup
 repair may size new cells and add buffers, and hold is mended only at the
 ends that miss, new ends to the flow's 5 ps margin, with one buffer in front
-of each per pass. Fill, GDS and picture follow as in release 1.0.
+of each per pass. A new flop takes the leaf clock net and the scan enable net
+of the nearest released flop of its clock, and where more than 6 new sinks
+would share one net, a copy of the leaf's clock buffer on the leaf's input
+net, or a new scan enable buffer, drives them instead. Fill, GDS and picture
+follow as in release 1.0.
 
 Targets of the change, set before its first sign-off run: at most 400 cells
 added, no released cell moved, and only the four cells of the old cone

@@ -49,7 +49,7 @@ diff -ruN a/rtl/lca.sv b/rtl/lca.sv
 diff -ruN a/rtl/lca_drop_record.sv b/rtl/lca_drop_record.sv
 --- a/rtl/lca_drop_record.sv
 +++ b/rtl/lca_drop_record.sv
-@@ -0,0 +1,39 @@
+@@ -0,0 +1,50 @@
 +// Tag of the first output word dropped since the last clear, and a saturating count of drops.
 +module lca_drop_record #(
 +  parameter int COUNT_WIDTH = 11
@@ -62,27 +62,38 @@ diff -ruN a/rtl/lca_drop_record.sv b/rtl/lca_drop_record.sv
 +  output logic [COUNT_WIDTH+12:0] record     // {tag, count}
 +);
 +
++  localparam logic [COUNT_WIDTH-1:0] FULL = '1;
++
 +  logic [COUNT_WIDTH-1:0] count;
 +  logic [12:0]            first_tag;
++  logic                   empty;      // count is 0
++  logic                   saturated;  // count is FULL
 +  logic                   first_drop;
-+  logic                   saturated;
 +
-+  // The clear acts before a drop of the same cycle, which then starts the new record.
-+  assign first_drop = clear || count == '0;
-+  assign saturated = &count;
++  // The clear acts before a drop of the same cycle, which then starts the new record. Empty
++  // and saturated are kept as flops beside the count, so that no wide compare of the count
++  // stands in front of its own select.
++  assign first_drop = clear || empty;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      count <= '0;
 +      first_tag <= '0;
++      empty <= 1'b1;
++      saturated <= 1'b0;
 +    end else if (drop && first_drop) begin
 +      count <= COUNT_WIDTH'(1);
 +      first_tag <= drop_tag;
++      empty <= 1'b0;
++      saturated <= 1'b0;
 +    end else if (drop && !saturated) begin
 +      count <= count + COUNT_WIDTH'(1);
++      saturated <= count == FULL - COUNT_WIDTH'(1);
 +    end else if (clear) begin
 +      count <= '0;
 +      first_tag <= '0;
++      empty <= 1'b1;
++      saturated <= 1'b0;
 +    end
 +  end
 +

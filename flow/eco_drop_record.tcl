@@ -254,14 +254,65 @@ if {[llength $waiting]} {
   error "[llength $waiting] new cells have no placed neighbour"
 }
 
+# A net that would take more than a few new sinks gets a buffer of its own for them instead: a
+# copy of the leaf's clock buffer on the leaf's input net, or a scan enable buffer on the
+# enable net, at the middle of the new sinks. On a single leaf, 48 new ring flops slowed the
+# clock edge to 106 ps against the 60 ps limit.
+set sinks_per_net 6
+set enable_buffer BUFx4_ASAP7_75t_R
+set groups {}
 foreach entry $new_registers {
   lassign $entry inst clock
   set neighbour [nearest [centre $inst] [dict get $released_flops $clock]]
   foreach pin {CLK SE} {
-    set net [[$neighbour findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    touch $net
+    dict lappend groups [list $pin [[$neighbour findITerm $pin] getNet]] $inst
   }
+}
+set branch 0
+dict for {key flops} $groups {
+  lassign $key pin net
+  if {[llength $flops] <= $sinks_per_net} {
+    foreach flop $flops {
+      [$flop findITerm $pin] connect $net
+    }
+    touch $net
+    continue
+  }
+  if {$pin eq "CLK"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master [$driver getMaster]
+    set source [[$driver findITerm A] getNet]
+  } else {
+    set master [$db findMaster $enable_buffer]
+    set source $net
+  }
+  set buffer [odb::dbInst_create $block $master eco_branch_$branch]
+  set output [odb::dbNet_create $block eco_branch_net_$branch]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  if {$pin eq "CLK"} {
+    $output setSigType CLOCK
+  }
+  set x 0
+  set y 0
+  foreach flop $flops {
+    [$flop findITerm $pin] connect $output
+    lassign [centre $flop] u v
+    set x [expr {$x + $u}]
+    set y [expr {$y + $v}]
+  }
+  $buffer setLocation [expr {int($x / [llength $flops])}] [expr {int($y / [llength $flops])}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  touch $source
+  touch $output
+  puts "[llength $flops] new $pin pins on [$buffer getName] ([$master getName]) from [$source getName]"
+  incr branch
 }
 
 detailed_placement
