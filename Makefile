@@ -205,7 +205,7 @@ signoff: final eco-final
 # LANDING CHECKS
 # Each check counts as one test, and the last line gives the totals. A routed figure that misses
 # (negative slack, an unrouted net, a router violation) fails unless signoff/pending has a row
-# lca:route:FIGURE for it.
+# lca:route:FIGURE for it, or lca-eco:route:FIGURE for release 1.1.
 CI := build/ci
 PENDING := signoff/pending
 # Further tests, each a make target that runs after the others and counts as one test
@@ -214,12 +214,12 @@ CI_EXTRA_TESTS := equiv xcheck slvt scan-sim
 ci_test = if ( $(2) ) > $(CI)/$(1).log 2>&1; then echo pass >> $(CI)/results; echo "PASS $(1)"; \
   else echo fail >> $(CI)/results; echo "FAIL $(1), see $(CI)/$(1).log"; fi
 
-signoff_partial = $(SIGNOFF) run signoff/lca.toml $(1) --out build/signoff/$(2) > $(CI)/$(2).out 2>&1; \
+signoff_partial = $(SIGNOFF) run $(or $(3),signoff/lca.toml) $(1) --out build/signoff/$(2) > $(CI)/$(2).out 2>&1; \
   cat $(CI)/$(2).out; grep -q '^SIGNOFF PARTIAL' $(CI)/$(2).out && ! grep -q '^FAIL' $(CI)/$(2).out
 
 check_layout = LAYOUT_DEF=$(1) STAGE=$(2) LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl
 
-ROUTE_MISSES = $(MAKE) route && misses=0 && while read figure value; do \
+route_misses = $(MAKE) $(1) && misses=0 && while read figure value; do \
     case $$figure in \
       *_slack_ps) miss=$$(awk -v v=$$value 'BEGIN { print (v < 0) }') ;; \
       *) miss=$$(( value > 0 )) ;; \
@@ -227,11 +227,11 @@ ROUTE_MISSES = $(MAKE) route && misses=0 && while read figure value; do \
     [ $$miss = 1 ] || continue; \
     listed=0; \
     if [ -f $(PENDING) ]; then \
-      while read key reason; do [[ lca:route:$$figure == $$key ]] && listed=1; done < $(PENDING); \
+      while read key reason; do [[ $(3):route:$$figure == $$key ]] && listed=1; done < $(PENDING); \
     fi; \
     echo "$$figure $$value, listed in $(PENDING): $$listed"; \
     [ $$listed = 1 ] || misses=$$((misses + 1)); \
-  done < $(BUILD)/route_figures.txt && [ $$misses = 0 ]
+  done < $(2) && [ $$misses = 0 ]
 
 BAD_PLACE = sed '/gen_slice\\\[1\\\]\.u_slice\.u_sram\.u_ram fakeram_256x64/s/ ) N + / ) FN + /' $(BUILD)/place.def > $(CI)/bad_place.def \
   && ! $(call check_layout,$(CI)/bad_place.def,place) > $(CI)/bad_place.out 2>&1; \
@@ -244,12 +244,15 @@ ci: SHELL := /bin/bash
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI) build/signoff
 	@$(call ci_test,function,$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci-function))
-	@$(call ci_test,route,$(ROUTE_MISSES))
+	@$(call ci_test,route,$(call route_misses,route,$(BUILD)/route_figures.txt,lca))
 	@$(call ci_test,early,$(call signoff_partial,--early $(BUILD)/place.def,ci-early))
 	@$(call ci_test,layout,$(call check_layout,$(BUILD)/floorplan.def,floorplan) && $(call check_layout,$(BUILD)/place.def,place))
 	@$(call ci_test,bad_layout,$(BAD_PLACE))
 	@$(foreach test,$(CI_EXTRA_TESTS),$(call ci_test,$(test),$(MAKE) $(test));)
 	@$(call ci_test,bad_slvt,$(BAD_SLVT))
+	@$(call ci_test,eco_function,$(MAKE) eco-src && $(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci-eco-function,signoff/lca_eco.toml))
+	@$(call ci_test,eco_route,$(call route_misses,eco-route,$(ECO)/route_figures.txt,lca-eco))
+	@$(call ci_test,eco_equiv,$(MAKE) eco-final && $(ECO_CHECK) equiv)
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 
 # RELEASE 1.1

@@ -297,3 +297,31 @@ since the bank entry is cleared all the same. A random ``out_ready`` does not
 meet the limit: at 92% high the bench lost words whenever four channels ended
 gates together. The bench run test=drain drives ``out_ready`` at the limit
 and then one low cycle beyond it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the drop record to the ring status (``doc/interface.rst``,
+Ring register map and Drop record) as an ECO on the layout of release 1.0.
+Ports, pin shapes and order, the outline, the supply pins and every released
+cell's place are those of release 1.0, so a top level floorplanned for
+release 1.0 takes release 1.1 as it is. ``make eco-handoff`` writes the same
+set of views for the changed layout into ``build/lca_eco/handoff`` and times
+them against the change's sign-off, as ``make handoff`` does for release 1.0.
+
+What changes for the chip:
+
+- The ring register has 87 bits in place of 63. Host software must shift 87
+  bits between updates, and a host written for release 1.0 must not update a
+  block of release 1.1, since its config word would arrive moved by 24 bits.
+  A host can tell the releases apart without an update by the width probe of
+  the specification.
+- When ``overflow`` is set, ``drop_count`` gives the number of words lost
+  since the last clear and the tag fields name the first. The estimator
+  marks that gate, and every later gate whose word set came in short, until
+  it has accounted for ``drop_count`` words. A count of 2,047 means at least
+  that many.
+- The views differ from release 1.0 only where the ECO changed the netlist
+  and its wires. The timing models of the changed layout follow.
+
+.. include:: handoff_timing_eco.rst
