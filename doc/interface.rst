@@ -466,8 +466,8 @@ its next update pushes a config word whose bits 23:0 come from the old record
 and whose bits ``46 + LAGS``:24 are its own bits 22 + LAGS to 0. A host of
 release 1.0 must therefore not update a block of release 1.1. A host can
 measure ``W`` without an update: it shifts in zeros for more than 87 bits,
-then a single 1, and counts the further shifts until the 1 appears at
-``ring_out``.
+then a single 1, and counts the shifts, that of the 1 included, until the 1
+appears at ``ring_out``. The count is ``W``.
 
 Config word. The core takes each word from the buffer in order and first
 applies its clear mask. It then checks the settings: a ``length_m1`` below 31
@@ -531,7 +531,7 @@ Ring reset (``ring_rst_n`` low):
 - the core keeps running and keeps its settings, flags, drop record (1.1)
   and integrations. The crossing is held, and the config buffer is emptied at
   both ends. The status copy reads zero until the first snapshot after the
-  crossing is released.
+  crossing is released, at most 10 ring periods after ``ring_rst_n`` rises.
 
 Let ``e0`` be the first rising ``clk`` edge that samples ``rst_n`` high. A
 sample or phasor presented at edge ``e0 + 4`` or later is taken, one at
