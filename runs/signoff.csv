@@ -14,3 +14,18 @@ lca,setup_slack_ns,0.022199
 lca,synth_cells,70658
 lca,timed_endpoints,65098
 lca,wire_length_um,378244
+lca-eco,bench_cycles,25441
+lca-eco,bench_msps,1394
+lca-eco,cell_area_um2,11942.6
+lca-eco,core_area_um2,35404.6
+lca-eco,die_area_um2,35404.6
+lca-eco,excepted_endpoints,1038
+lca-eco,exceptions,14
+lca-eco,hold_slack_ns,0.003575
+lca-eco,max_delays_ns,5.667
+lca-eco,period_ns,0.667
+lca-eco,power_mw,95.5114
+lca-eco,setup_slack_ns,0.022198
+lca-eco,synth_cells,70464
+lca-eco,timed_endpoints,65542
+lca-eco,wire_length_um,386411
