@@ -109,3 +109,13 @@ add 702 um2 each). Each run has a record beside this table.
      - 0
      - 75,100
      - 11,878
+   * - 10 release 1.1 ECO, record
+     - 15
+     - SIGNOFF PASS lca-eco (record)
+     - +22.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 75,495
+     - 11,943

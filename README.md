@@ -12,11 +12,62 @@ with `LAGS` = 15 lags and 15 `fakeram_256x64` banks.
 
 ![Final layout: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout.png)
 
-The picture is generated. `make final` draws it with `flow/picture.tcl` into
-`build/lca/final.png`, and `doc/layout.png` is the one from run 09. It shows
+The picture is generated. `make eco-final` draws it with `flow/picture.tcl`
+into `build/lca_eco/final.png`, and `doc/layout.png` is the one of release
+1.1 from run 11. It shows
 the cells without fill, the banks, the signal pins (front end north, output
 south, clocks, ring and scan west) and only the clock trunk and the first
 branches of each clock tree.
+
+## Release 1.1
+
+Release 1.1 is commit 800c18f. It adds a drop record to the ring status:
+the channel, gate and lag of the first output word dropped since `overflow`
+was last cleared, and a count of dropped words that saturates at 2,047
+(`doc/interface.rst`, Drop record). The ring register grows from 63 to 87
+bits, and every bit of release 1.0 keeps its place. The change is an ECO on
+release 1.0's routed database: the RTL and the bench change only through the
+patches in `eco/`, and `flow/eco_drop_record.tcl` adds 399 cells to the
+release 1.0 layout, removes the 4 of the one input cone that changed, and
+moves none. Run 11 built both releases from a clean checkout with an empty
+build folder, and `make signoff SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS
+lca` and `SIGNOFF PASS lca-eco` with nothing pending, and the own checks of
+both passed (`runs/11-release-1.1.rst`). Host software must shift 87 bits; a
+host written for release 1.0 reads its fields in place but must not update a
+release 1.1 block (`doc/integration.rst`).
+
+| target | specification or change's goal | measured in run 11 |
+|---|---|---|
+| core clock | 667 ps at SS, 0.63 V, 100 C, 5% OCV | setup +22.2 ps at SS, +108.7 at TT, +152.2 at FF |
+| hold | met at SS and FF | +18.0 ps at SS, +3.6 ps at FF, both modes |
+| shift mode | 16 chains of at most 1,000 flops | setup +646.5 ps at SS; chains of 979 to 1,000, 15,772 scan flops |
+| ECO | at most 400 cells added, none moved, only the old cone removed | 399 added, 0 moved, 4 removed, 0 resized, 620 nets rerouted |
+| frozen | ports, pins, pin order, outline and placement of release 1.0 | unchanged |
+| drop record | first tag and saturating count, cleared with `overflow` | bench checks every status read, saturation past 2,047 and a clear swept across a burst |
+| broadcast per slice | non-negative setup slack | worst enable +203.3 ps, worst sample +139.0 ps at SS |
+| static IR drop | 2% a rail at 2.5 mW a bank | sign-off 0.72%; own run 0.85% VDD, 0.98% VSS |
+| SLVT share | at most 28% of cells | 6.25% |
+| clock-pin slew | 60 ps at TT | 30.4 ps; port registers within 16.0 ps of the mean arrival |
+| DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router violations |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 |
+| hand-off views | usable outside the repository | the same set as release 1.0, flat timing within 0.4 ps of sign-off |
+| power | | 95.5 mW on the bench's workload run at TT |
+
+Every other row of release 1.0's table holds unchanged for release 1.1
+(outline, layers, port budgets, throughput, output drain).
+
+Weaknesses of release 1.1 found on the way and left standing:
+
+- A drop in the very cycle of a clear stays in the record as the first, as
+  specified, but the ports cannot show it: the host knows the clear's edge
+  only within 4 ring periods. Equivalence to the RTL covers it, the bench
+  does not.
+- A host of release 1.0 that updates a release 1.1 block pushes a config
+  word moved by 24 bits. Rejecting such updates in the block would change the
+  input cones of the released config buffer's 248 flops, so the
+  specification forbids the update instead (`doc/design_review.rst`, E1).
+- Drops between the snapshot a host reads and the arrival of its clear are
+  cleared unseen, as for every sticky flag of release 1.0.
 
 ## Release 1.0
 
@@ -50,30 +101,18 @@ estimates in that sense.
 | hand-off views | usable outside the repository | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes at both corners; flat timing of the views within 0.4 ps of sign-off |
 | power | | 96.6 mW on the workload at TT (41.2 mW in the banks) |
 
-Closed in this release:
-
-- The frozen outline is a goal of the locked limits, and sign-off measures
-  it on every run.
-- The output drain is specified as the estimator's obligation, derived in
-  `doc/plan.rst` (Drain limit) and tested at the limit and one low cycle
-  beyond it, where the bench's model names every dropped word.
-- The hand-off constraints name no file of this repository or of the
-  sign-off installation, and `make handoff` shows that they, the netlist,
-  the SPEF and the kit's Liberty alone give sign-off's slack.
-- The layout checks beside sign-off run in the place-and-route tool
-  (`tools/README.rst` says where an open tool stands in, and why).
-
-What stays open, with its reason:
+What stays open in both releases, with its reason:
 
 - `LAGS` is 15, not the planned 16, and the block places 75,100 cells
   against the planned 82,000. The count was an estimate, and `LAGS` = 16
   would need 16,539 flops against the 16,000 that 16 chains of 1,000 hold
   (run 03).
-- Three mutants of sign-off's draw survive. Each was worked through and no
-  stimulus within the specification shows it: the reset value of an active
-  phasor that every shot start overwrites, one extra valid pulse in slice 2
-  right after reset that no gate sum reads, and a queue wait that can only
-  delay an update within the specification's bound (`runs/07-signoff.rst`).
+- Mutant 100 of sign-off's draw survives in both releases: one extra valid
+  pulse in slice 2 right after reset that no gate sum reads
+  (`runs/07-signoff.rst`). Release 1.0's bench also let mutant 30 (the reset
+  value of an active phasor that every shot start overwrites) and mutant 103
+  (a late update) survive. The bench of release 1.1 compares the output with
+  its path model at every edge and catches mutant 103 (`runs/10-eco.rst`).
 - The SRAM has a typical timing view only and no layout in the kit, so paths
   through it are estimates (10% derate) and the GDS holds it as an abstract.
 - The DRC deck runs on a sample of the die's windows (78 of 387 a run). Runs
@@ -92,7 +131,9 @@ What stays open, with its reason:
 | `doc/plan.rst` | the specification with its pipeline, floorplan, clocking and budgets |
 | `doc/design_review.rst` | review findings, fixes and the test or run that covers each |
 | `doc/integration.rst` | notes for the top-level owner and the hand-off views |
-| `doc/handoff_timing.rst` | model and clock-latency tables, generated by `make handoff` |
+| `doc/handoff_timing.rst` | model and clock-latency tables of release 1.0, generated by `make handoff` |
+| `doc/handoff_timing_eco.rst` | the same for release 1.1, generated by `make eco-handoff` |
+| `eco/` | the RTL and bench patches of release 1.1, and its design description |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, with versions |
 
@@ -108,18 +149,26 @@ configured in `signoff/lca.toml` with the specification's limits in
 |---|---|
 | `make final` | synthesis, floorplan, grid, placement with scan, clock tree, route, ECO, final layout, GDS and picture in `build/lca` |
 | `make handoff` | the hand-off views from the signed-off layout (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of each mode and corner), the generated tables of `doc/handoff_timing.rst`, and flat timing of the views against sign-off's figures; `RUN=NN` names the run in the tables |
-| `make signoff` | the sign-off command on the final layout, then the own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop) |
+| `make eco-final` | release 1.1: the patched copy of RTL and bench in `build/lca_eco/src`, its synthesis, the ECO on release 1.0's final database, final layout, GDS and picture in `build/lca_eco` |
+| `make eco-handoff` | the hand-off views of release 1.1 in `build/lca_eco/handoff`, timed against its sign-off |
+| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
 The test command is `bash .ci/run`. It runs the function checks of the
 sign-off command (design, bench, coverage, mutants), the flow at full size
 through detailed routing and the final layout, the early sign-off on the
 placed layout, the layout check and its failing case, equivalence, the
-unknown-state run, the SLVT share and the scan shift, and ends with a line
-`N passed, M failed`.
+unknown-state run, the SLVT share and the scan shift, then release 1.1's
+function checks, its ECO through routing and the equivalence of its final
+netlist, and ends with a line `N passed, M failed`.
+
+Release 1.0 is rebuilt by `make final` on any later commit, since its RTL
+and scripts stay unchanged, or from its own commit 496abb2. Release 1.1 is
+rebuilt by `make eco-final` on top of it.
 
 A release is built from a clean checkout with an empty `build/`:
-`make signoff SIGNOFF_FLAGS=--release`, then `make handoff RUN=NN`. The first
+`make signoff SIGNOFF_FLAGS=--release`, then `make handoff RUN=NN` and
+`make eco-handoff RUN=NN`. The first
 rebuilds everything from the RTL and signs it off against the release bars,
 and the second needs sign-off's extraction of that layout. The sign-off
 command refuses `--record` together with `--release`, so a run with
