@@ -10,9 +10,10 @@ The block is not signed off until the sign-off run passes on the layout that
 the views were written from. The README gives the current state. Views written
 before that are for floorplanning and early timing only.
 
-Runs 07, 08 and 09 built the same layout from the frozen RTL (final DEF md5
-580c1e68), and run 09 is the release. Each figure below names the run that
-measured it.
+Runs 07 to 11 built the same layout of release 1.0 from the frozen RTL (final
+DEF md5 580c1e68), and run 09 is its release. Release 1.1 (runs 10 and 11,
+final DEF md5 e8a191d5) is described at the end. Each figure below names the
+run that measured it.
 
 Views
 -----

@@ -119,3 +119,13 @@ add 702 um2 each). Each run has a record beside this table.
      - 0
      - 75,495
      - 11,943
+   * - 11 release 1.1, clean checkout
+     - 15
+     - SIGNOFF PASS lca and lca-eco (release)
+     - +22.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 75,495
+     - 11,943
