@@ -68,6 +68,12 @@ Weaknesses of release 1.1 found on the way and left standing:
   specification forbids the update instead (`doc/design_review.rst`, E1).
 - Drops between the snapshot a host reads and the arrival of its clear are
   cleared unseen, as for every sticky flag of release 1.0.
+- Release 1.0's bench matches a dropped word by channel and gate, which
+  gives the drop to the wrong gate end when that gate comes round again
+  while earlier words still wait. Its runs pass, and release 1.0 keeps that
+  bench; the bench of release 1.1 matches each drop to its own gate end.
+- The bench of release 1.1 takes about 3.5 minutes to build, against 80 s
+  before, since the ring tasks are inlined at about 230 call sites.
 
 ## Release 1.0
 
