@@ -40,6 +40,19 @@ set_layout_estimate -figures {latency 0}
 
 # DESIGN
 read_rtl -top lca $rtl_files
+# A faster grade names a file that sets the period ahead of the function constraints. Each
+# read_sdc here starts a fresh interpreter, so the files are read as one.
+set sdc_files [split $sdc_file ,]
+if {[llength $sdc_files] > 1} {
+  set joined [open $out_dir/synth.sdc w]
+  foreach file $sdc_files {
+    set part [open $file]
+    puts $joined [read $part]
+    close $part
+  }
+  close $joined
+  set sdc_file $out_dir/synth.sdc
+}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD

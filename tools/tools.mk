@@ -3,7 +3,10 @@ THREADS ?= 8
 # SYNTHESIS
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3)
+# The constraint files go to the script as one comma-separated argument, in the order read.
+tools_comma := ,
+tools_space := $(subst ,, )
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(subst $(tools_space),$(tools_comma),$(strip $(2))) $(THREADS) $(3)
 
 # PLACE AND ROUTE
 PNR := laypnr
