@@ -3,10 +3,16 @@ include tools/tools.mk
 BUILD := build/lca
 RTL := $(sort $(wildcard rtl/*.sv))
 LAGS := $(shell sed -n 's/^ *parameter int LAGS = \([0-9]*\).*/\1/p' rtl/lca.sv)
-SETTINGS := flow/settings.tcl
+# A grade at another clock gives its own settings file, a list of function constraints and the
+# outline and pins of the released layout whose place it takes; the flow reads all three from
+# the environment.
+GRADE_SETTINGS ?=
+OUTLINE ?=
+SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
 BACKEND := flow/backend_settings.tcl
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+export GRADE_SETTINGS OUTLINE FUNC_SDC
 
 comma := ,
 
@@ -25,7 +31,7 @@ $(BUILD)/$(1).sums: FORCE | $(3)
 endef
 
 $(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk))
-$(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FUNC_SDC) $(SETTINGS) flow/floorplan.tcl,$(BUILD)/synth.v))
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FUNC_SDC) $(SETTINGS) flow/floorplan.tcl $(OUTLINE),$(BUILD)/synth.v))
 $(eval $(call stamp,pdn,$(BUILD)/floorplan.odb $(SETTINGS) flow/pdn.tcl,$(BUILD)/floorplan.def))
 $(eval $(call stamp,place,$(BUILD)/pdn.odb $(FUNC_SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl,$(BUILD)/pdn.def))
 $(eval $(call stamp,cts,$(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/cts.tcl,$(BUILD)/place.def))
@@ -256,7 +262,7 @@ ci:
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 
 # RELEASE 1.1
-ifneq ($(BUILD),build/lca_eco)
+ifeq ($(BUILD),build/lca)
 # The drop record is an ECO on the routed database of release 1.0, which the rules above still
 # build unchanged. The patches in eco/ apply to a copy of the RTL and the bench, and the copy's
 # synthesis is the reference for equivalence. Stages keep content stamps as above.
@@ -325,7 +331,65 @@ eco-check: eco-final
 
 eco-handoff: eco-final
 	$(ECO_CHECK) handoff
+
+# 1.6 GHZ GRADE
+# Release 1.1's function built anew from synthesis at a core period of 625 ps, in release 1.1's
+# outline and with its pins. Its sources are the RTL with the patches of eco/ and then those of
+# grade/ applied to a copy, and the copy's synthesis is the reference for equivalence. The rules
+# above build it with the grade's settings, constraints and outline.
+GRADE := build/lca_1600
+GRADE_SRC := $(GRADE)/src
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_RTL := $(sort $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL) $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(GRADE_PATCHES))))
+GRADE_SIGNOFF := build/signoff/lca_1600
+
+define grade_stamp
+$(GRADE)/$(1).sums: FORCE | $(3)
+	@mkdir -p $(GRADE)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call grade_stamp,src,$(RTL) $(wildcard tb/*) $(GRADE_PATCHES)))
+$(eval $(call grade_stamp,outline,$(ECO)/final.odb flow/released_outline.tcl,$(ECO)/final.def))
+
+.PHONY: grade-src grade-outline grade-synth grade-place grade-route grade-final grade-check grade-handoff
+grade-src: $(GRADE_SRC)/applied
+$(GRADE_SRC)/applied: $(GRADE)/src.sums
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) && cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -s -d $(GRADE_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+# Rows, sites and signal pins of release 1.1's final layout
+grade-outline: $(GRADE)/outline.tcl
+$(GRADE)/outline.tcl: $(GRADE)/outline.sums
+	RELEASED_DB=$(ECO)/final.odb $(call layout,$(GRADE),outline,flow/released_outline.tcl) > /dev/null
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL="$(GRADE_RTL)" FUNC_SDC="constraints/grade_1600.sdc $(FUNC_SDC)" \
+  GRADE_SETTINGS=flow/grade_1600.tcl OUTLINE=$(GRADE)/outline.tcl TB_DIR=$(GRADE_SRC)/tb DESIGN=grade/design.json
+
+grade-synth: grade-src
+	$(GRADE_MAKE) synth
+
+grade-place: grade-src grade-outline
+	$(GRADE_MAKE) place
+
+grade-route: grade-src grade-outline
+	$(GRADE_MAKE) route
+
+grade-final: grade-src grade-outline
+	$(GRADE_MAKE) final
+
+# Checks beside sign-off and hand-off views of the grade run the rules above on its build
+GRADE_CHECK = $(GRADE_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(GRADE_SIGNOFF)/parasitics/SS.spef \
+  HANDOFF_SPEF=$(GRADE_SIGNOFF)/parasitics SIGNOFF_REPORT=$(GRADE_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_1600.rst
+
+grade-check: grade-final
+	@failed=0; for check in $(OWN_CHECKS); do $(GRADE_CHECK) $$check || { echo "FAIL grade 1600 $$check"; failed=1; }; done; exit $$failed
+
+grade-handoff: grade-final
+	$(GRADE_CHECK) handoff
 endif
 
 clean:
-	rm -rf $(BUILD) build/lca_eco
+	rm -rf $(BUILD) build/lca_eco build/lca_1600

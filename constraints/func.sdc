@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 667 [get_ports clk]
+# The core period in ps. A faster grade sets core_period_ps in a file read ahead of this one.
+if {![info exists core_period_ps]} {
+  set core_period_ps 667
+}
+create_clock -name clk -period $core_period_ps [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -65,7 +69,7 @@ set reset_ports [get_ports {rst_n ring_rst_n}]
 set reset_synchronizers [get_cells {u_rst_sync.* u_ring.u_ring_reset.*}]
 # Both resets assert asynchronously at their synchronizers. The bound keeps the assertion within
 # one core cycle of the port.
-set_max_delay 667 -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
+set_max_delay $core_period_ps -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
 # Release is synchronized, so the port has no hold relation to either clock.
 set_false_path -hold -from $reset_ports -to $reset_synchronizers
 
@@ -87,7 +91,7 @@ set core_captures [get_cells {
 }]
 # The clocks are asynchronous. One core period bounds the skew between Gray pointer bits and
 # keeps each FIFO word settled before its pointer can be seen.
-set_max_delay 667 -ignore_clock_latency -from $ring_sources -to $core_captures
+set_max_delay $core_period_ps -ignore_clock_latency -from $ring_sources -to $core_captures
 # Synchronizers and the pointer handshake take care of hold across the crossing.
 set_false_path -hold -from $ring_sources -to $core_captures
 
@@ -108,7 +112,7 @@ set ring_captures [get_cells {
 }]
 # The same bound of one core period holds toward the ring, where the status word is held
 # stable for the whole handshake.
-set_max_delay 667 -ignore_clock_latency -from $core_sources -to $ring_captures
+set_max_delay $core_period_ps -ignore_clock_latency -from $core_sources -to $ring_captures
 # Synchronizers and the status handshake take care of hold across the crossing.
 set_false_path -hold -from $core_sources -to $ring_captures
 
@@ -117,7 +121,7 @@ set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
   # The lockup latch hands chain 0 from the ring clock to the core clock and is read only while
   # shifting. In function it is one more crossing, bounded like the others.
-  set_max_delay 667 -ignore_clock_latency -from $lockup_latches
+  set_max_delay $core_period_ps -ignore_clock_latency -from $lockup_latches
   # The core flop ignores its scan input in function, so the hand-over has no hold relation.
   set_false_path -hold -from $lockup_latches
 }

@@ -53,7 +53,7 @@ proc read_modes {func_sdc} {
 proc read_modes_again {func_sdc} {
   global shift_sdc
   set ::clock_tree_built 1
-  read_sdc -mode func $func_sdc
+  read_constraints $func_sdc -mode func
   read_sdc -mode shift $shift_sdc
 }
 
@@ -117,4 +117,8 @@ proc write_figures {file_name} {
   puts $figures "unrouted_nets $unrouted"
   puts $figures "router_violations [detailed_route_num_drvs]"
   close $figures
+}
+
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
 }

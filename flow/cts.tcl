@@ -4,7 +4,7 @@ set build_dir $env(BUILD_DIR)
 
 read_corners $repair_corners
 read_db $build_dir/place.odb
-read_modes constraints/func.sdc
+read_modes $func_sdc
 set_wire_rc -clock -layer $clock_wire_layer
 
 set db [ord::get_db]
@@ -244,7 +244,7 @@ puts [format "Ring clock delay: %d stages of %s, ring registers at %.1f ps, core
 # PORT BUDGETS
 # The constraints are read again once the tree stands, so that port delays count from the
 # register nearest the mean arrival of the built tree.
-read_modes_again constraints/func.sdc
+read_modes_again $func_sdc
 # Held in the session only, so that repairs keep the clock pins' edges sharp.
 set_max_transition -clock_path $clock_sink_slew [all_clocks]
 estimate_parasitics -placement

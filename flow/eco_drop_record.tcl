@@ -4,8 +4,8 @@ set build_dir $env(BUILD_DIR)
 
 read_corners $repair_corners
 read_db $env(RELEASED_DB)
-read_modes constraints/func.sdc
-read_modes_again constraints/func.sdc
+read_modes $func_sdc
+read_modes_again $func_sdc
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
@@ -513,7 +513,7 @@ foreach flop $new_core {
 puts "Chains after: [dict values $chain_length]"
 
 # The constraints find cells by name, so they are read again to cover the new ones.
-read_modes_again constraints/func.sdc
+read_modes_again $func_sdc
 
 # ROUTING
 # Nets whose pins changed lose their wires and are routed again with the new ones.

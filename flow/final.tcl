@@ -5,9 +5,9 @@ set build_dir $env(BUILD_DIR)
 # The typical corner alone, where sign-off judges the clock pins' slew.
 read_corners typical
 read_db $build_dir/eco.odb
-read_timing constraints/func.sdc
+read_timing $func_sdc
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints $func_sdc
 set_extraction_rules_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 

@@ -46,6 +46,13 @@ set site_width [um [$site_row getWidth]]
 set row_height [um [$site_row getHeight]]
 set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
 set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+# A grade that takes a released block's place in the chip keeps that block's rows and sites.
+set released_outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""}]
+if {$released_outline} {
+  source $::env(OUTLINE)
+  set rows $released_rows
+  set sites $released_sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "Core %.2f x %.2f um (%d rows of %d sites): cells %.1f um2, SRAM %.1f um2, utilization %.1f%%" \
@@ -53,6 +60,12 @@ puts [format "Core %.2f x %.2f um (%d rows of %d sites): cells %.1f um2, SRAM %.
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space 0
+if {$released_outline} {
+  set die [$block getDieArea]
+  if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $released_die} {
+    error "the die differs from the released one, $released_die"
+  }
+}
 
 # TRACKS
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
@@ -159,7 +172,26 @@ for {set x [strap_offset_m5]} {$x < $core_width} {set x [expr {$x + $strap_pitch
     lappend strap_exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {$x - 0.25}] [expr {$x + 0.45}]]
   }
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$strap_exclusions
+if {$released_outline} {
+  # The released pins, shape for shape
+  set tech [$db getTech]
+  foreach {name layer x1 y1 x2 y2} $released_pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "released pin $name is no port of the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "port [$bterm getName] has no released pin"
+    }
+  }
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$strap_exclusions
+}
 
 # SCAN FLOPS
 # Each DFFHQN becomes the SDFH of its size and threshold. Both give QN, so the logic keeps its

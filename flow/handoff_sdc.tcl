@@ -18,6 +18,6 @@ if {[info exists env(TIMING_HOOK)] && $env(TIMING_HOOK) ne ""} {
 
 # RESOLVED CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_constraints [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 write_sdc $handoff_dir/lca_${mode}_$suffix.sdc
 report_stage_timing

@@ -3,7 +3,7 @@ set build_dir $env(BUILD_DIR)
 
 read_kit
 read_db $build_dir/pdn.odb
-read_timing constraints/func.sdc
+read_timing $func_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,7 +59,7 @@ report_tns
 
 source flow/scan.tcl
 # Read again so that the constraints find the lockup latch.
-read_sdc constraints/func.sdc
+read_constraints $func_sdc
 
 # The regions have set the slices' places. They go before repair, since the buffers that repair
 # adds belong to no region and would be pushed out of the slices' columns when legalized.

@@ -4,8 +4,8 @@ set build_dir $env(BUILD_DIR)
 
 read_corners $repair_corners
 read_db $build_dir/cts.odb
-read_modes constraints/func.sdc
-read_modes_again constraints/func.sdc
+read_modes $func_sdc
+read_modes_again $func_sdc
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]

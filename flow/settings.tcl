@@ -37,9 +37,20 @@ proc read_kit {} {
   set_dont_use $::dont_use
 }
 
+# CONSTRAINTS
+# The function constraints are a list of files, read in order. A faster grade puts a file that
+# sets core_period_ps ahead of constraints/func.sdc.
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+
+proc read_constraints {files args} {
+  foreach file $files {
+    read_sdc {*}$args $file
+  }
+}
+
 proc read_timing {sdc} {
   global platform
-  read_sdc $sdc
+  read_constraints $sdc
   source $platform/setRC.tcl
   # The kit leaves M8 and M9 without resistance, which stops any drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3
@@ -140,4 +151,11 @@ proc strap_offset_m5 {} {
   set pair [expr {2 * $strap_width_m5 + $strap_spacing_m5}]
   set span [expr {floor(($width - $pair) / $strap_pitch_m5) * $strap_pitch_m5 + $pair}]
   return [expr {floor(($width - $span) / 2 * 1000) / 1000}]
+}
+
+# GRADE
+# A grade of the block at another clock keeps its own settings in a file of its own, read last
+# here and at the end of the back-end settings.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
 }

@@ -28,10 +28,10 @@ read_liberty $sram_lib
 read_def $::env(LAYOUT_DEF)
 
 # CONSTRAINTS AND WIRES
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $func_sdc}]
 set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
 set ::clock_tree_built $routed
-read_sdc $sdc
+read_constraints $sdc
 source $platform/setRC.tcl
 # The kit gives M8 and M9 no resistance. Sign-off charges 0.01 kohm/um on both, a little above
 # the extraction rules' 8.4e-3 and 8.9e-3, so the straps are sized against the harder figure.

@@ -8,7 +8,7 @@ foreach lib [slow_libraries] {
   read_liberty $lib
 }
 read_def $::env(LAYOUT_DEF)
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $func_sdc}]
 set ::clock_tree_built 1
 read_timing $sdc
 set_propagated_clock [all_clocks]

@@ -5,8 +5,11 @@ import subprocess
 import sys
 from pathlib import Path
 
-PERIOD_PS = 667.0
-PLUSARGS = ["+test=workload", "+seed=1", "+period_ns=0.667"]
+# The core clock runs at the period that the design file gives it.
+DESIGN = json.loads(Path(os.environ.get("DESIGN", "design.json")).read_text())
+PERIOD_NS = next(clock["period_ns"] for clock in DESIGN["clocks"] if clock["port"] == "clk")
+PERIOD_PS = PERIOD_NS * 1000.0
+PLUSARGS = ["+test=workload", "+seed=1", f"+period_ns={PERIOD_NS}"]
 
 # The bench sits one level down so that the trace starts at the design.
 WRAPPER = """module power_dump;
@@ -32,8 +35,7 @@ def run_workload(build: Path) -> Path:
     saif = build / "workload.saif"
     (build / "power_dump.sv").write_text(WRAPPER.format(saif=saif))
     (build / "icg_model.sv").write_text(ICG_MODEL)
-    design = json.loads(Path(os.environ.get("DESIGN", "design.json")).read_text())
-    files = design["files"] + design["bench"]["files"]
+    files = DESIGN["files"] + DESIGN["bench"]["files"]
     subprocess.run(
         ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", "4",
          "--timescale", "1ns/1ps", "-Wno-fatal", "--top", "power_dump", "-Mdir", str(build / "obj"),
