@@ -353,7 +353,7 @@ endef
 $(eval $(call grade_stamp,src,$(RTL) $(wildcard tb/*) $(GRADE_PATCHES)))
 $(eval $(call grade_stamp,outline,$(ECO)/final.odb flow/released_outline.tcl,$(ECO)/final.def))
 
-.PHONY: grade-src grade-outline grade-synth grade-place grade-route grade-final grade-check grade-handoff
+.PHONY: grade-src grade-outline grade-synth grade-place grade-cts grade-route grade-final grade-check grade-handoff
 grade-src: $(GRADE_SRC)/applied
 $(GRADE_SRC)/applied: $(GRADE)/src.sums
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) && cp -r rtl tb $(GRADE_SRC)/
@@ -373,6 +373,9 @@ grade-synth: grade-src
 
 grade-place: grade-src grade-outline
 	$(GRADE_MAKE) place
+
+grade-cts: grade-src grade-outline
+	$(GRADE_MAKE) cts
 
 grade-route: grade-src grade-outline
 	$(GRADE_MAKE) route

@@ -778,15 +778,15 @@ grows by 24 bits. The config buffer is unchanged: it carries bits 61:0, since
 the record has no clear-mask bit of its own. Synthesis keeps every register,
 so the constant bit 0 of the lag stays as a flop in each copy.
 
-=====================  ======  ====  ================================================
-unit                   flops   clock placed near
-=====================  ======  ====  ================================================
-pushed tag             13      clk   the tag registers of ``lca_collect``
-``lca_drop_record``    26      clk   the core flags
-status hold            24      clk   the present hold register
-status copy            24      ring  the present copy
-ring register          24      ring  the present ring register
-=====================  ======  ====  ================================================
+=====================  ======  =====  ===============================================
+unit                   flops   clock  placed near
+=====================  ======  =====  ===============================================
+pushed tag             13      clk    the tag registers of ``lca_collect``
+``lca_drop_record``    26      clk    the core flags
+status hold            24      clk    the present hold register
+status copy            24      ring   the present copy
+ring register          24      ring   the present ring register
+=====================  ======  =====  ===============================================
 
 In run 09 the ring register, the status hold and copy, the core flags and
 the ``overflow`` flop stand together at x 120 to 160 um and y 72 to 84 um,
@@ -842,3 +842,112 @@ follow as in release 1.0.
 Targets of the change, set before its first sign-off run: at most 400 cells
 added, no released cell moved, and only the four cells of the old cone
 removed. Every limit of release 1.0 still holds.
+
+Grade 2.0: 1.6 GHz
+------------------
+
+Release 2.0 is a faster grade of release 1.1: the same function, cycle for
+cycle at every port, closed at 625 ps at SS, 0.63 V, 100 C with 5% on-chip
+variation, in release 1.1's outline and with its pins in their places, so
+that the chip's floorplan takes it unchanged. It is a new implementation from
+synthesis on, not an ECO. The figures of release 1.1 below come from its
+sign-off in run 11 and from ``doc/handoff_timing_eco.rst``. Release 1.1
+reaches 644.9 ps at SS. Its worst function path runs from ``s1_tap`` to
+``s2_tap_q_low`` in slice 9 (+22.2 ps at 667 ps), and SLVT cells are 6.25% of
+its cells against the ceiling of 28%.
+
+Stage budget. A register-to-register path gets 625 ps less 20 ps of setup
+uncertainty, 605 ps, from which the capturing scan flop takes about 30 ps of
+setup and the launching one about 45 ps from clock to output. The rest, about
+530 ps, carries the logic and wires at the 1.05 late derate, and the clock
+tree's unshared part at 1.05 on the launch side and 0.95 on the capture side.
+Below the root the tree has about 180 ps at SS, so two registers that share
+only the root lose up to 18 ps to that variation, and two in one slice,
+which share the tree down to its last two or three levels, 5 to 8 ps. At 667
+ps the worst path used 625 ps of the period, so each stage must lose about
+42 ps, some 8% of its logic, and more where it spans the block.
+
+=========================  =============================  ======================  ==========================================
+path class                 release 1.1 at 667 ps          at 625 ps, unchanged    plan
+=========================  =============================  ======================  ==========================================
+S1 to S2, tap partial      +22.2 ps, the block's worst    about -20 ps            SLVT and sizing on the cone at synthesis
+products                                                                          and repair; then the multiplier beside
+                                                                                  its taps
+S2 to S5, sums and         near the worst, since repair   negative where within   SLVT and sizing; moving the split of the
+accumulators               stops at zero                  42 ps of it             sums between S3 and S4 only if a stage
+                                                                                  keeps slack
+broadcast and enable,      +139.0 ps worst slice          about +97 ps            per-slice report, no exception
+S0 capture, about 220 um
+bank read, clock to        typical view only, derated     read word into a        the bank's clock stays ahead of its
+output 218 ps +10%         10%, spare time                register: about 290     registers by three levels
+                                                          ps of 605
+``in_*``, ``ph_*``         300 ps outside; ``in_valid``   305 ps inside; about    none planned
+                           +156.8 ps                      +115 ps
+``out_*``                  267 ps outside; ``out_valid``  338 ps inside; about    none planned
+                           255 ps after the mean arrival  +83 ps
+``out_ready``              333 ps outside, +23.7 ps into  272 ps inside; about    SLVT on its five gates, no hold buffer in
+                           ``u_ofifo.stage_space``        -18 ps                  its way, the capture flops' clock near the
+                                                                                  mean arrival
+crossings, reset           one core period; worst +194    one period of 625 ps;   none planned
+assertion                  ps (crossing), +552.2 ps       about +152 / +510 ps
+                           (``rst_n``)
+ring and scan ports        4 ns of 10 ns                  unchanged               none planned
+=========================  =============================  ======================  ==========================================
+
+The ``out_ready`` path of release 1.1 takes 202 ps from the port to the flop's
+input through five gates and a hold buffer of 25 ps, and its capture flop is
+clocked 57 ps before the reference register after derating, 24 ps of it
+before derating. The budget counts from the mean arrival of the built tree.
+
+Hold. Hold is met at SS and FF in function and shift mode with 8 ps of
+uncertainty. Faster cells shorten the short paths too, so hold buffers are
+kept in RVT, and the flow keeps its 5 ps hold margin on estimated wires. The
+banks' inputs keep their hold through the clock lead of the bank gates.
+
+SLVT and leakage. SLVT goes where setup needs it, up to 28% of cells, counted
+by the own check on the final netlist. At 6.25% SLVT release 1.1 leaked 2.0
+mW at TT of 95.5 mW in all. If SLVT leaks about ten times an RVT cell, 28%
+would raise leakage to about 4.5 mW, and the faster clock raises the dynamic
+power by 667 / 625, so the block would draw about 105 mW. The static drop of
+release 1.1, 0.72% in sign-off and 0.85% / 0.98% in the own check, would grow
+to about 0.8% and 1.1%, against 2% a rail. The grid stays as it is.
+
+What stays. The outline, 420.282 x 84.24 um (312 rows of 7,783 sites); the 240
+signal pin shapes of release 1.1, copied shape by shape from its final
+layout; ``LAGS`` 15 with its 15 ``fakeram_256x64`` banks; 16 scan chains of at
+most 1,000 flops, chain 0 with the ring's flops, then the lockup latch, then
+core flops; the power grid; the structure of the constraints, with the port
+budgets outside the block unchanged in picoseconds and every crossing and
+reset bound at one core period.
+
+What may change. Synthesis settings at 625 ps (threshold mix and sizing);
+placement and the slice regions; the bank row; the clock tree (trunk, skew
+bound, useful skew, with its hold checked at FF); repair settings; and,
+where a report shows the need, the RTL of a stage, as a patch in ``grade/``
+applied after ``eco/drop_record.patch`` that keeps every port's behaviour of
+release 1.1 cycle for cycle.
+
+Levers, in order of cost: synthesis and repair at the new period with SLVT
+on the critical cones; each slice's multiplier and accumulator beside its
+taps and its bank; logic moved between existing stages where the next stage
+has slack; useful skew. Each idea is judged at placement and at global
+route, on the slow-corner paths read by class and on the layout picture.
+
+Where it lives. ``grade/design.json`` names the patched copy in
+``build/lca_1600/src``, and timing patches of the RTL go in ``grade/`` beside
+it. ``constraints/grade_1600.sdc`` sets the period ahead of
+``constraints/func.sdc``. ``flow/grade_1600.tcl`` holds the flow settings
+that differ, read last. ``flow/released_outline.tcl`` takes release 1.1's rows,
+sites and pins from its final layout. ``signoff/lca_1600.toml`` includes the
+locked ``signoff/lca_1600.limits.toml`` and freezes ports, pins, pin order
+and outline against release 1.1's final DEF. ``make grade-final`` builds the
+layout in ``build/lca_1600``, and ``make grade-check`` runs the own checks
+on it. None of this changes what the rules of releases 1.0 and 1.1 build:
+their final DEFs stay at md5 580c1e68 and e8a191d5.
+
+Targets, set before the first run: sign-off at 625 ps with every locked limit;
+setup and hold met at SS and FF in both modes; the per-slice enable and
+broadcast rows non-negative at 625 ps with no exception; SLVT at most 28%;
+16 chains of at most 1,000 flops; the static drop under 2% a rail; and
+``bench_msps`` at least 1,488, which the locked bench gave on release 1.1's
+RTL at 625 ps.
