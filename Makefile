@@ -196,22 +196,25 @@ layout-check: $(LAYOUT_READY)
 # SIGN-OFF
 # The command judges the final layout; the own checks cover what it does not measure. Every
 # step runs, and the target fails if any of them failed.
-# Release 1.0 is judged first, unchanged, and then release 1.1 with its own configuration and
-# the same checks on its own build.
+# Release 1.0 is judged first, unchanged, then release 1.1 and the 1.6 GHz grade, each with its
+# own configuration and the same checks on its own build.
 OWN_CHECKS := layout-check slices slvt scan-sim xcheck equiv irdrop
 signoff: SHELL := /bin/bash
-signoff: final eco-final
+signoff: final eco-final grade-final
 	@failed=0; \
 	$(SIGNOFF) run signoff/lca.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; done; \
 	$(SIGNOFF) run signoff/lca_eco.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(ECO_CHECK) $$check || { echo "FAIL release 1.1 $$check"; failed=1; }; done; \
+	$(SIGNOFF) run signoff/lca_1600.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(OWN_CHECKS); do $(GRADE_CHECK) $$check || { echo "FAIL grade 1600 $$check"; failed=1; }; done; \
 	exit $$failed
 
 # LANDING CHECKS
 # Each check counts as one test, and the last line gives the totals. A routed figure that misses
 # (negative slack, an unrouted net, a router violation) fails unless signoff/pending has a row
-# lca:route:FIGURE for it, or lca-eco:route:FIGURE for release 1.1.
+# lca:route:FIGURE for it, lca-eco:route:FIGURE for release 1.1 or lca_1600:route:FIGURE for the
+# 1.6 GHz grade.
 CI := build/ci
 PENDING := signoff/pending
 # Further tests, each a make target that runs after the others and counts as one test
@@ -259,6 +262,9 @@ ci:
 	@$(call ci_test,eco_function,$(MAKE) eco-src && $(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci-eco-function,signoff/lca_eco.toml))
 	@$(call ci_test,eco_route,$(call route_misses,eco-route,$(ECO)/route_figures.txt,lca-eco))
 	@$(call ci_test,eco_equiv,$(MAKE) eco-final && $(ECO_CHECK) equiv)
+	@$(call ci_test,grade_function,$(MAKE) grade-src && $(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci-grade-function,signoff/lca_1600.toml))
+	@$(call ci_test,grade_route,$(call route_misses,grade-route,$(GRADE)/route_figures.txt,lca_1600))
+	@$(call ci_test,grade_equiv,$(MAKE) grade-final && $(GRADE_CHECK) equiv)
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 
 # RELEASE 1.1

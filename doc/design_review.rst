@@ -282,3 +282,109 @@ both found the same first two.
      - The update pushes bits ``46 + LAGS:0``, and the plan gives the ring's
        place from run 09.
      - text
+
+Release 2.0
+-----------
+
+The plan of the 1.6 GHz grade was reviewed the same way by one reviewer who
+had only the specification, the grade's locked limits and the plan. The
+cases were the stage budget at 625 ps, each port path at its unchanged
+budget counted from the tree's mean arrival, the broadcast, the bank read
+and the bank inputs under the clock lead, hold at FF and SS in both modes
+with more SLVT and with useful skew, the SLVT share and its leakage against
+the static drop, the outline and pins, the crossing and reset bounds,
+cycle-for-cycle behaviour under stage moves, throughput and the scan budget.
+The plan's figures for each path class, the leakage estimate, the outline
+and the throughput were confirmed. The rows below keep the faults. Figures
+of run 12 come from its sign-off and, where marked, from our own timing of
+its layout with sign-off's SS extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The plan's remedies for ``out_ready`` (no hold buffer, a later
+       capture clock, SLVT on its gates) all take hold margin from the same
+       port at FF, where the minimum input delay is 0 and release 1.1
+       already needed a hold buffer there.
+     - serious
+     - Setup is taken from the gates alone: synthesis and repair at 625 ps
+       size the cone, and neither the hold buffer nor the clock is touched.
+       ``out_ready`` is never registered. Run 12 meets the path by +31.6 ps
+       at SS, and hold at FF by sign-off.
+     - sign-off of ``lca_1600`` (slack); bench run test=ready
+   * - G2
+     - The plan asked every stage to lose 42 ps, but a path with slack ``s``
+       at 667 ps must lose only ``42 - s``, 19.8 ps for the worst one. The
+       larger target would buy SLVT, hold buffers and leakage for nothing.
+     - moderate
+     - The target is the locked period, not a fixed cut. Synthesis and
+       repair work to it, and run 12 ends with 6.49% SLVT cells.
+     - run 12; own SLVT count
+   * - G3
+     - Port paths carry the derate on the whole clock insertion, about 34
+       ps at capture, and the plan set no bound on the insertion. Every 100
+       ps more costs about 5 ps on each port path.
+     - moderate
+     - The trunk, root and tree settings of release 1.1 are kept, so the
+       insertion stays where it was. The mean arrival of each build is
+       reported in the hand-off notes beside sign-off's.
+     - sign-off (clocks); hand-off latency table
+   * - G4
+     - If the constraints derived the port budgets from the period, 625 ps
+       would give 281, 312.5 and 250 ps, looser than the locked 300, 333
+       and 267 ps.
+     - moderate
+     - No change needed: the function constraints write the port budgets
+       in picoseconds and take only the clock and the one-period bounds of
+       the crossings, the reset assertion and the lockup latch from
+       ``core_period_ps``. Sign-off compares them with the locked limits.
+     - sign-off (sdc)
+   * - G5
+     - The bank inputs (address, write data, write enable) were not
+       budgeted under the three-level clock lead, and the macro's checks
+       come from a typical view.
+     - moderate
+     - The bank input pins keep +137.4 ps of setup and +68.7 ps of hold at
+       SS, and the read into the read-word registers +284.1 ps (own timing
+       of run 12). The 10% cell derate covers the macro's delays. Its check
+       times are not derated, and they are smaller than these margins.
+     - sign-off (slack); own timing of run 12
+   * - G6
+     - Nothing in the plan proved that moving logic between stages keeps
+       every port cycle for cycle. Equivalence fails once registers move,
+       and ``bench_msps`` reads the same for any block that takes a sample
+       each cycle.
+     - moderate
+     - No stage moved: ``grade/`` holds no RTL patch, so the grade's RTL is
+       release 1.1's. The locked bench passes on it at 625 ps, and the
+       final netlist is proved equal to its synthesis.
+     - sign-off (bench, equiv, rtl); own equivalence
+   * - G7
+     - Useful skew was to be checked for hold at FF only, while scan hops,
+       the shortest paths, see any skew between chain neighbours in shift
+       mode.
+     - minor
+     - No useful skew was used. Hold is met in shift mode at SS and FF.
+     - sign-off (slack, shift mode); scan shift simulation
+   * - G8
+     - The plan gave no utilization, cell or flop figures for the fixed
+       outline, so neither the regions' density nor the scan budget could be
+       checked.
+     - minor
+     - Run 12: 64% utilization at placement, 15,777 flops in 16 chains of at
+       most 1,000, checked at the floorplan and on the final layout.
+     - layout check; scan shift simulation
+   * - G9
+     - The specification still gave the core clock as 1.5 GHz and the
+       throughput as 1,394 MS/s.
+     - minor
+     - The specification gives the grade's clock (625 ps) and throughput
+       (1,488 MS/s) beside release 1.1's.
+     - sign-off (bench, goals)

@@ -29,7 +29,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.5 GHz (667 ps)
+     - core clock, 1.5 GHz (667 ps); 1.6 GHz (625 ps) in release 2.0
    * - ``rst_n``
      - in
      - 1
@@ -598,5 +598,7 @@ Throughput
 
 At 93% valid on the 667 ps clock the block takes
 ``0.93 / 0.667 ns = 1,394`` MS/s, the 1.4 GS/s (4 x 350 MS/s) of the
-requirements. The bench's workload run prints ``FIGURE msps N`` from the
+requirements. Release 2.0, the 1.6 GHz grade, takes
+``0.93 / 0.625 ns = 1,488`` MS/s with the same ports and cycles. The bench's
+workload run prints ``FIGURE msps N`` from the
 samples taken and the simulated time.
