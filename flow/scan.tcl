@@ -39,8 +39,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "Scan chains: $scan_chains of up to $length flops, [llength $ring_flops] on the ring clock"
 
-# A chain must not end on a synchronizer's first stage, which would then drive a port. The
-# nearest flop of another kind moves to the end, since first stages often stand side by side.
+# A chain must not end on a synchronizer's first stage, which would then drive a port, and the
+# ring's part of chain 0 must not end on one either, which would then drive the lockup latch.
+# The nearest flop of another kind moves to the end, since first stages often stand side by side.
 proc last_not_first_stage {flops} {
   set index [expr {[llength $flops] - 1}]
   while {$index > 0 && [string match *first_stage* [[lindex $flops $index] getName]]} {
@@ -66,7 +67,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [last_not_first_stage [lindex $chains $chain]]
   set previous [port_net "scan_in\[$chain\]"]
   if {$chain == 0 && [llength $ring_flops]} {
-    set ring_order [out_and_back $ring_flops]
+    set ring_order [last_not_first_stage [out_and_back $ring_flops]]
     foreach flop $ring_order {
       set si [$flop findITerm SI]
       $si disconnect

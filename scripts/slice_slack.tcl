@@ -54,7 +54,7 @@ proc worst {from to} {
 # REPORT
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "/dev/stdout"}]
 set out [open $report w]
-puts $out "Per-slice setup slack at SS of the broadcast, $parasitics, [file tail $sdc]"
+puts $out "Per-slice setup slack at SS of the broadcast, $parasitics, [join [lmap file $sdc { file tail $file }] " and "]"
 puts $out [format "%-5s  %10s  %10s  %s" slice enable_ps sample_ps "worst endpoints"]
 set failures 0
 foreach lag [lsort -integer [dict keys $slice_regs]] {
