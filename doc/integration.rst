@@ -326,3 +326,32 @@ What changes for the chip:
   and its wires. The timing models of the changed layout follow.
 
 .. include:: handoff_timing_eco.rst
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.6 GHz grade of release 1.1: the same function, ports and
+cycles, with the core clock at 625 ps. The layout is new from synthesis on,
+but its outline, its pin section (signal and supply pins, shapes, layers and
+order) and its supply grid's script are those of release 1.1, and the pin
+section of its final DEF is byte for byte release 1.1's. A top level
+floorplanned for release 1.1 therefore takes it as it is. ``make
+grade-handoff`` writes the same set of views into ``build/lca_1600/handoff``
+and times them against the grade's sign-off.
+
+What changes for the chip:
+
+- ``clk`` runs at 625 ps. The port budgets outside the block are those of
+  release 1.1 in picoseconds (``in_*`` and ``ph_*`` 300 ps, ``out_ready``
+  333 ps, outputs 267 ps, ring and scan ports 4 ns), so the top's own
+  budgets stay as they are and the block's share of each port path is 42 ps
+  smaller.
+- The clock latencies and timing models are those of the new layout and
+  follow below. A top that balanced its tree to release 1.1's latency must
+  balance it again to these.
+- The block draws more power, mostly from the faster clock (see the README
+  for the figures of the release run). The supply pins are unchanged.
+- The ring register, the drop record and the host software are those of
+  release 1.1.
+
+.. include:: handoff_timing_1600.rst

@@ -29,3 +29,18 @@ lca-eco,setup_slack_ns,0.022198
 lca-eco,synth_cells,70464
 lca-eco,timed_endpoints,65542
 lca-eco,wire_length_um,386411
+lca_1600,bench_cycles,25935
+lca_1600,bench_msps,1488
+lca_1600,cell_area_um2,12010.8
+lca_1600,core_area_um2,35404.6
+lca_1600,die_area_um2,35404.6
+lca_1600,excepted_endpoints,1038
+lca_1600,exceptions,14
+lca_1600,hold_slack_ns,0.00263
+lca_1600,max_delays_ns,5.625
+lca_1600,period_ns,0.625
+lca_1600,power_mw,99.5695
+lca_1600,setup_slack_ns,0.014714
+lca_1600,synth_cells,71618
+lca_1600,timed_endpoints,65542
+lca_1600,wire_length_um,392410
