@@ -316,8 +316,8 @@ its layout with sign-off's SS extraction.
      - serious
      - Setup is taken from the gates alone: synthesis and repair at 625 ps
        size the cone, and neither the hold buffer nor the clock is touched.
-       ``out_ready`` is never registered. Run 12 meets the path by +31.6 ps
-       at SS, and hold at FF by sign-off.
+       ``out_ready`` is never registered. In run 12 the path is the worst at
+       SS and meets setup by +14.7 ps, and hold at FF by sign-off.
      - sign-off of ``lca_1600`` (slack); bench run test=ready
    * - G2
      - The plan asked every stage to lose 42 ps, but a path with slack ``s``
@@ -325,7 +325,7 @@ its layout with sign-off's SS extraction.
        larger target would buy SLVT, hold buffers and leakage for nothing.
      - moderate
      - The target is the locked period, not a fixed cut. Synthesis and
-       repair work to it, and run 12 ends with 6.49% SLVT cells.
+       repair work to it, and run 12 ends with 6.85% SLVT cells.
      - run 12; own SLVT count
    * - G3
      - Port paths carry the derate on the whole clock insertion, about 34
@@ -351,8 +351,8 @@ its layout with sign-off's SS extraction.
        budgeted under the three-level clock lead, and the macro's checks
        come from a typical view.
      - moderate
-     - The bank input pins keep +137.4 ps of setup and +68.7 ps of hold at
-       SS, and the read into the read-word registers +284.1 ps (own timing
+     - The bank input pins keep +138.2 ps of setup and +64.5 ps of hold at
+       SS, and the read into the read-word registers +309.4 ps (own timing
        of run 12). The 10% cell derate covers the macro's delays. Its check
        times are not derated, and they are smaller than these margins.
      - sign-off (slack); own timing of run 12

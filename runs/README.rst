@@ -4,7 +4,8 @@ Runs
 One row a run. Slack is at SS for setup and at FF for hold unless noted, in
 ps, from the flow's own timing up to run 04 and from the sign-off command
 from run 05 on. Area is the standard-cell area in um2 (the 15 or 16 banks
-add 702 um2 each). Each run has a record beside this table.
+add 702 um2 each). Runs up to 11 are timed at 667 ps, and the 1.6 GHz grade
+from run 12 on at 625 ps. Each run has a record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,13 @@ add 702 um2 each). Each run has a record beside this table.
      - 0
      - 75,495
      - 11,943
+   * - 12 1.6 GHz grade, record
+     - 15
+     - SIGNOFF PASS lca_1600 (record)
+     - +14.7
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 75,907
+     - 12,011
