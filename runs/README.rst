@@ -140,3 +140,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 75,907
      - 12,011
+   * - 13 releases 1.0, 1.1 and 2.0, clean checkout (figures of 2.0)
+     - 15
+     - SIGNOFF PASS lca, lca-eco and lca_1600 (release)
+     - +14.7
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 75,907
+     - 12,011

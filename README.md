@@ -2,22 +2,71 @@
 
 Adour-LCA is the lag-domain correlation accumulator of a four-beam coherent
 wind lidar. It takes interleaved complex samples of four channels at up to one
-per cycle of a 1.5 GHz clock, removes each shot's outgoing-pulse phase, forms
+per cycle of its core clock, removes each shot's outgoing-pulse phase, forms
 the product of every sample with the conjugates of the previous samples of its
 channel, sums them over range gates in registers and over shots in one SRAM
 bank per lag, and sends the sums of the last shot of each integration to the
 spectral estimator. A register ring on its own 100 MHz clock sets the
 sequencer and reads the status. It is one flat ASAP7 block in a 5:1 strip,
-with `LAGS` = 15 lags and 15 `fakeram_256x64` banks.
+with `LAGS` = 15 lags and 15 `fakeram_256x64` banks. Releases 1.0 and 1.1 run
+at 1.5 GHz, and release 2.0 is the same block at 1.6 GHz.
 
-![Final layout: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout.png)
+![Final layout of release 2.0: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout_1600.png)
 
-The picture is generated. `make eco-final` draws it with `flow/picture.tcl`
-into `build/lca_eco/final.png`, and `doc/layout.png` is the one of release
-1.1 from run 11. It shows
-the cells without fill, the banks, the signal pins (front end north, output
-south, clocks, ring and scan west) and only the clock trunk and the first
-branches of each clock tree.
+The picture is generated. `make grade-final` draws it with `flow/picture.tcl`
+into `build/lca_1600/final.png`, and `doc/layout_1600.png` is the one of
+release 2.0 from run 13 (`doc/layout.png` is release 1.1's, from run 11). It
+shows the cells without fill, the banks, the signal pins (front end north,
+output south, clocks, ring and scan west) and only the clock trunk and the
+first branches of each clock tree.
+
+## Release 2.0
+
+Release 2.0 is commit 5ef581d, the 1.6 GHz grade of release 1.1: the same
+function, cycle for cycle at every port, closed at 625 ps at SS in release
+1.1's outline and with its pins in their places, so that the chip's floorplan
+takes it without change. It is a new implementation from synthesis on, built
+from release 1.1's sources (`rtl/` with `eco/drop_record.patch`) by the
+released flow scripts at the new period, and judged by release 1.1's locked
+bench unchanged. Synthesis and repair at 625 ps closed it in the first run,
+with no RTL change (`runs/12-grade-1600.rst`). Run 13 built all three
+releases from a clean checkout with an empty build folder, and
+`make signoff SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS` for `lca`,
+`lca-eco` and `lca_1600` with nothing pending, and the own checks of each
+passed (`runs/13-release-2.0.rst`).
+
+| target | specification | measured in run 13 |
+|---|---|---|
+| core clock | 625 ps at SS, 0.63 V, 100 C, 5% OCV | setup +14.7 ps at SS, +96.2 at TT, +136.2 at FF; minimum period 603.8 ps at SS |
+| hold | met at SS and FF, both modes | +18.7 ps at SS, +2.6 ps at FF |
+| shift mode | 100 MHz, 16 chains of at most 1,000 flops, chain 0 ring flops, lockup latch, core flops | setup +610.0 ps at SS; 15 chains of 986 and one of 982, 15,772 scan flops |
+| port budgets | inputs 300 ps, `out_ready` 333 ps, outputs 267 ps, ring 4 ns, as in release 1.1 | met; `out_ready` is the worst setup path (+14.7 ps); port registers within 6.3 ps of the mean arrival |
+| outline and pins | release 1.1's die, pins and pin order | unchanged; the final DEF's pin section equals release 1.1's byte for byte |
+| broadcast per slice | non-negative setup slack, no exception | worst enable +155.3 ps, worst sample +111.6 ps at SS |
+| throughput | 1,488 MS/s (93% valid on 625 ps) | 1,488 MS/s |
+| SLVT share | at most 28% of cells | 6.85% |
+| static IR drop | 2% a rail at 2.5 mW a bank | sign-off 0.63%; own run 1.10% VDD, 1.24% VSS |
+| clock-pin slew | 60 ps at TT | 27.4 ps |
+| DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router violations |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 |
+| placed cells, utilization | | 75,907 cells, 64.0% |
+| hand-off views | usable outside the repository | the set of release 1.1, timed within 0.2 ps of sign-off |
+| power | | 99.6 mW on the bench's workload run at TT (95.5 in release 1.1) |
+
+Release 2.0 keeps release 1.1's ring register, drop record and host
+software. What changes for the chip, its timing models and clock latencies,
+is in `doc/integration.rst`, Release 2.0.
+
+What stays open in release 2.0, with its reason:
+
+- Mutant 100 survives, as in releases 1.0 and 1.1. It is listed in
+  `tb/pending` with the argument that no bench can catch it: the extra
+  product it lets in after reset lands in a running sum that every gate
+  restarts.
+- Hold at FF has 2.6 ps of margin, at the input of scan chain 15 and the
+  scan hops beside it, against 3.6 ps in release 1.1.
+- The own static drop rose to 1.24% while sign-off's fell to 0.63%. Both lie
+  under 2%, and we have not traced why they moved apart.
 
 ## Release 1.1
 
@@ -107,7 +156,7 @@ estimates in that sense.
 | hand-off views | usable outside the repository | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes at both corners; flat timing of the views within 0.4 ps of sign-off |
 | power | | 96.6 mW on the workload at TT (41.2 mW in the banks) |
 
-What stays open in both releases, with its reason:
+What stays open in every release, with its reason:
 
 - `LAGS` is 15, not the planned 16, and the block places 75,100 cells
   against the planned 82,000. The count was an estimate, and `LAGS` = 16
@@ -139,7 +188,9 @@ What stays open in both releases, with its reason:
 | `doc/integration.rst` | notes for the top-level owner and the hand-off views |
 | `doc/handoff_timing.rst` | model and clock-latency tables of release 1.0, generated by `make handoff` |
 | `doc/handoff_timing_eco.rst` | the same for release 1.1, generated by `make eco-handoff` |
+| `doc/handoff_timing_1600.rst` | the same for release 2.0, generated by `make grade-handoff` |
 | `eco/` | the RTL and bench patches of release 1.1, and its design description |
+| `grade/` | the design description of release 2.0; its RTL timing patches would go here (none so far) |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, with versions |
 
@@ -148,8 +199,10 @@ What stays open in both releases, with its reason:
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
 OpenROAD, KLayout's Python module, Verilator, and the tools that
 `tools/README.rst` lists. Sign-off is the installed `signoff` command,
-configured in `signoff/lca.toml` with the specification's limits in
-`signoff/lca.limits.toml`.
+configured in `signoff/lca.toml`, `signoff/lca_eco.toml` and
+`signoff/lca_1600.toml`, each with the specification's limits of its release
+(`signoff/lca.limits.toml`, or `signoff/lca_1600.limits.toml` for release
+2.0) and the entries they share in `signoff/lca_common.toml`.
 
 | command | what it does |
 |---|---|
@@ -157,7 +210,9 @@ configured in `signoff/lca.toml` with the specification's limits in
 | `make handoff` | the hand-off views from the signed-off layout (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of each mode and corner), the generated tables of `doc/handoff_timing.rst`, and flat timing of the views against sign-off's figures; `RUN=NN` names the run in the tables |
 | `make eco-final` | release 1.1: the patched copy of RTL and bench in `build/lca_eco/src`, its synthesis, the ECO on release 1.0's final database, final layout, GDS and picture in `build/lca_eco` |
 | `make eco-handoff` | the hand-off views of release 1.1 in `build/lca_eco/handoff`, timed against its sign-off |
-| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`) |
+| `make grade-final` | release 2.0: the patched copy of RTL and bench in `build/lca_1600/src`, release 1.1's outline and pins, synthesis at 625 ps and the whole flow to the final layout, GDS and picture in `build/lca_1600` |
+| `make grade-handoff` | the hand-off views of release 2.0 in `build/lca_1600/handoff`, timed against its sign-off |
+| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`) and release 2.0 (`signoff/lca_1600.toml`, `make grade-check`) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
 The test command is `bash .ci/run`. It runs the function checks of the
@@ -166,17 +221,22 @@ through detailed routing and the final layout, the early sign-off on the
 placed layout, the layout check and its failing case, equivalence, the
 unknown-state run, the SLVT share and the scan shift, then release 1.1's
 function checks, its ECO through routing and the equivalence of its final
-netlist, and ends with a line `N passed, M failed`.
+netlist, then release 2.0's function checks at 625 ps, its flow through
+detailed routing and the equivalence of its final netlist, and ends with a
+line `N passed, M failed`.
 
-Release 1.0 is rebuilt by `make final` on any later commit, since its RTL
-and scripts stay unchanged, or from its own commit 496abb2. Release 1.1 is
-rebuilt by `make eco-final` on top of it.
+Release 1.0 is rebuilt by `make final` on any later commit, since what its
+RTL and scripts build stays unchanged, or from its own commit 496abb2.
+Release 1.1 is rebuilt by `make eco-final` on top of it, and release 2.0 by
+`make grade-final`, which takes release 1.1's outline and pins from its final
+layout. Run 13 rebuilt all three and found the final DEFs of releases 1.0 and
+1.1 at md5 580c1e68 and e8a191d5, as in runs 09 and 11.
 
 A release is built from a clean checkout with an empty `build/`:
-`make signoff SIGNOFF_FLAGS=--release`, then `make handoff RUN=NN` and
-`make eco-handoff RUN=NN`. The first
+`make signoff SIGNOFF_FLAGS=--release`, then `make handoff RUN=NN`,
+`make eco-handoff RUN=NN` and `make grade-handoff RUN=NN`. The first
 rebuilds everything from the RTL and signs it off against the release bars,
-and the second needs sign-off's extraction of that layout. The sign-off
+and the others need sign-off's extraction of each layout. The sign-off
 command refuses `--record` together with `--release`, so a run with
 `--record` on the same layout writes `runs/signoff.csv` first, and the
 release compares its figures with it.
