@@ -951,3 +951,110 @@ broadcast rows non-negative at 625 ps with no exception; SLVT at most 28%;
 16 chains of at most 1,000 flops; the static drop under 2% a rail; and
 ``bench_msps`` at least 1,488, which the locked bench gave on release 1.1's
 RTL at 625 ps.
+
+Release 2.1: power
+------------------
+
+Release 2.1 is release 2.0 at lower power: the same function, cycle for cycle
+at every port, at 625 ps with every limit of the grade, in release 2.0's
+outline and with its pins in their places, drawing at most 80 mW on the
+bench's workload at TT (the banks at 2.5 mW each). Release 2.0 draws 99.6 mW
+there (sign-off, run 13). Every one of its 15,776 flops is clocked on every
+cycle, since only the banks sit behind clock gates, and every register enable
+is a feedback multiplexer in front of a flop. Run 14 records where the power
+goes; the figures below come from it.
+
+Power budget. The banks' 37.5 mW is the specification's and stays. The rest
+is the target of this release.
+
+=========================  ==========  ===========  ===============================================
+group                      release     release 2.1  how
+                           2.0, mW     planned, mW
+=========================  ==========  ===========  ===============================================
+banks                      41.1        41.0         unchanged; their gates move to the new tree
+flops                      33.1        17           gated groups clocked only when they load
+clock tree                 12.8        6            sinks fall from 15,776 flops to about 2,400
+                                                    flops and 530 gates; fewer and smaller buffers
+clock gates                0.3         1.5          about 530 gates clocked every cycle
+logic                      12.6        10           the feedback multiplexers go; multipliers see
+                                                    new operands only on valid products
+total                      99.6        about 75     goal 80, so about 5 mW of margin
+=========================  ==========  ===========  ===============================================
+
+What stays. The function, cycle for cycle at every port; 625 ps with every
+limit of the grade (port budgets in picoseconds, shift at 100 MHz, 2% static
+drop a rail, signals up to M7, SLVT at most 28%); the outline, the pins and
+their order, copied from release 2.0's final layout; ``LAGS`` 15 and the
+banks; 16 scan chains of at most 1,000 flops with chain 0's domain order; and
+the one-cycle advance enable, which still reaches every register it
+qualifies on the next edge. The broadcast capture registers (``s0_*``) keep
+no enable, since the broadcast reaches the far slice with no time to spare.
+
+Changes, in order of saving per risk:
+
+1. Register clock gating. Each register group is clocked through the
+   project's gate wrapper (``lca_icg``) by the enable it already has, so a
+   gated register loads on exactly the cycles on which it loaded in release
+   2.0. The groups are the accumulators and pending sums (one gate a channel,
+   half and slice), the taps (one a channel), the product stages (``s1``,
+   ``s2`` per part and operand, ``s3``), the bank operand ``add``,
+   ``read_word`` and ``sum_word`` (one a part), the entry registers, the
+   output buffer's entries and stage words (four gates each) and
+   ``u_seq.written`` (two a channel, with the reset in the enable). About
+   13,300 flops sit behind some 530 gates of at most 36 flops each, so that a
+   gate drives its flops with no buffer behind it. The config FIFO's storage
+   runs on the 100 MHz ring clock and is left alone.
+2. Clock tree for the gated sinks. The gates are sinks of the register tree,
+   sized by their load before placement (ICGx4 up to 12 flops, ICGx5 up to
+   24, ICGx8DC above, all LVT like the tree), and placed by the placer beside
+   their flops. The tree builder balances the time behind each gate against
+   the free registers. The trunk, the 30 ps skew bound, the 60 ps sink slew
+   and the banks' branches stay; the banks join their level three levels
+   above the leaves as before.
+3. Data gating. The multipliers' operands come from the gated ``s1``
+   registers, so they change only on valid products. No other data gating is
+   planned.
+4. Threshold mix and hold buffers, last: Vt swaps by slack and fewer hold
+   buffers on scan paths, if the budget is short.
+
+Enable timing. A gate's clock pin is reached ahead of its flops by the gate's
+own delay, 30 to 45 ps at SS for these loads, and its enable must settle a
+setup time before that edge. Every enable is one register or one gate of two
+or three inputs from registers in the same slice (``s0_adv`` and
+``s0_channel`` for the taps, ``s0_adv`` and ``s0_in_gate`` for ``s1``,
+``s3_hit`` and ``s3_gate_last`` for the sums), so these paths keep over 400
+ps of the 605 ps. The per-slice report adds every gate enable pin that the
+advance enable or the broadcast sample reaches.
+
+Test. Each gate takes ``scan_en`` as its test enable, so every gate is open
+in shift and every chain shifts whole, and in capture the gates follow their
+enables, which are then tested too. The gate's latch is transparent while
+the clock is low, so ``scan_en`` reaches it within the half period before
+the first shift edge. Function mode holds ``scan_en`` at 0.
+
+Reset. No gated group but ``u_seq.written`` has a reset, and its gates open
+on ``rst``. The other gated groups hold data that nothing reads before it is
+loaded, as in release 2.0, so a gate that stays closed in the first cycles
+after reset changes nothing at the ports.
+
+Verification. The locked bench of release 1.1, unchanged, at 625 ps; the
+mutant draw on release 2.1's RTL; the final netlist proved equal to release
+2.1's RTL; release 2.1's RTL compared with release 2.0's at every port by the
+equivalence tool with clock gates read as enables, or, where it cannot
+decide, by what the record names in its place; the scan shift through all 16
+chains and the unknown-state run on the final netlist with the gates in the
+tree.
+
+Where it lives. ``lp/clock_gating.patch`` applies after the patches of
+``eco/`` and ``grade/`` to a copy in ``build/lca_1600_lp/src``, which
+``lp/design.json`` names. ``flow/lp_1600.tcl`` holds the settings that
+differ, read last. ``signoff/lca_1600_lp.toml`` includes the locked limits
+and freezes ports, pins, pin order and outline against release 2.0's final
+DEF. ``make lp-final`` builds the layout in ``build/lca_1600_lp`` and ``make
+lp-check`` runs the own checks. The rules of releases 1.0, 1.1 and 2.0 keep
+building their final DEFs at md5 580c1e68, e8a191d5 and 2dd36296.
+
+Targets: ``SIGNOFF PASS lca_1600_lp`` with ``power_mw`` at most 80; setup
+and hold met at SS and FF in both modes; the per-slice rows non-negative at
+625 ps; SLVT at most 28%; 16 whole chains; the static drop under 2% a rail;
+clock-pin slew within 60 ps; and ``bench_msps`` at least 1,488.
