@@ -51,6 +51,30 @@ for {set pair 0} {$pair < [pair_count $lags]} {incr pair} {
   }
 }
 
+# REGISTER CLOCK GATES
+# Each register group's gate drives its flops with no buffer behind it and is a sink of the
+# register tree. It takes its size from the number of flops it drives before placement, so
+# that the placer sees its area. The banks' gates are sized with their branches.
+set db [ord::get_db]
+set register_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+  if {[lsearch -exact [lmap load $loads { [$load getMaster] getName }] $sram_master] >= 0} {
+    continue
+  }
+  foreach {most master} $register_gate_sizes {
+    if {[llength $loads] <= $most} {
+      break
+    }
+  }
+  $inst swapMaster [$db findMaster $master]
+  incr register_gates
+}
+puts "Register clock gates: $register_gates"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

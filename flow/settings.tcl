@@ -129,6 +129,8 @@ set scan_pairs {
 # PLACEMENT
 set place_density 0.70
 set region_top_band 12.0
+# Register clock gates by the most flops each size drives
+set register_gate_sizes {12 ICGx4_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L 1000 ICGx8DC_ASAP7_75t_L}
 
 # POWER GRID
 set strap_pitch_m5 2.7
