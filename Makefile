@@ -398,7 +398,66 @@ grade-check: grade-final
 
 grade-handoff: grade-final
 	$(GRADE_CHECK) handoff
+
+# RELEASE 2.1
+# The grade with its register groups clocked only when they load. Its sources are the grade's
+# with the patches of lp/ applied after those of eco/ and grade/, and it takes release 2.0's
+# outline and pins.
+LP := build/lca_1600_lp
+LP_SRC := $(LP)/src
+LP_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard lp/*.patch))
+LP_RTL := $(sort $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL) $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(LP_PATCHES))))
+LP_SIGNOFF := build/signoff/lca_1600_lp
+
+define lp_stamp
+$(LP)/$(1).sums: FORCE | $(3)
+	@mkdir -p $(LP)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call lp_stamp,src,$(RTL) $(wildcard tb/*) $(LP_PATCHES)))
+$(eval $(call lp_stamp,outline,$(GRADE)/final.odb flow/released_outline.tcl,$(GRADE)/final.def))
+
+.PHONY: lp-src lp-outline lp-synth lp-place lp-cts lp-route lp-final lp-check lp-handoff
+lp-src: $(LP_SRC)/applied
+$(LP_SRC)/applied: $(LP)/src.sums
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && cp -r rtl tb $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -s -d $(LP_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+# Rows, sites and signal pins of release 2.0's final layout
+lp-outline: $(LP)/outline.tcl
+$(LP)/outline.tcl: $(LP)/outline.sums
+	RELEASED_DB=$(GRADE)/final.odb $(call layout,$(LP),outline,flow/released_outline.tcl) > /dev/null
+
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL="$(LP_RTL)" FUNC_SDC="constraints/grade_1600.sdc $(FUNC_SDC)" \
+  GRADE_SETTINGS=flow/lp_1600.tcl OUTLINE=$(LP)/outline.tcl TB_DIR=$(LP_SRC)/tb DESIGN=lp/design.json
+
+lp-synth: lp-src
+	$(LP_MAKE) synth
+
+lp-place: lp-src lp-outline
+	$(LP_MAKE) place
+
+lp-cts: lp-src lp-outline
+	$(LP_MAKE) cts
+
+lp-route: lp-src lp-outline
+	$(LP_MAKE) route
+
+lp-final: lp-src lp-outline
+	$(LP_MAKE) final
+
+LP_CHECK = $(LP_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(LP_SIGNOFF)/parasitics/SS.spef \
+  HANDOFF_SPEF=$(LP_SIGNOFF)/parasitics SIGNOFF_REPORT=$(LP_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_lp.rst
+
+lp-check: lp-final
+	@failed=0; for check in $(OWN_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; exit $$failed
+
+lp-handoff: lp-final
+	$(LP_CHECK) handoff
 endif
 
 clean:
-	rm -rf $(BUILD) build/lca_eco build/lca_1600
+	rm -rf $(BUILD) build/lca_eco build/lca_1600 build/lca_1600_lp
