@@ -31,3 +31,4 @@ TIMING_HOOK := tools/timing_hook.tcl
 EQUIV_RUN := tools/equiv.sh
 XCHECK_RUN := tools/xcheck.sh
 SCAN_SIM_RUN := tools/scan_sim.sh
+WORKLOAD_SIM_RUN := tools/workload_sim.sh
