@@ -184,9 +184,10 @@ slices: $(LAYOUT_READY)
 	LAYOUT_DEF=$(BUILD)/final.def SPEF=$(SLICES_SPEF) REPORT=$(BUILD)/slices.txt $(PNR_CHECK) scripts/slice_slack.tcl > $(BUILD)/slices.log 2>&1; \
 	  status=$$?; cat $(BUILD)/slices.txt; exit $$status
 
-# Static drop at 2.5 mW a bank with the workload's activity
+# Static drop at 2.5 mW a bank with the workload's activity, traced on every net of the final
+# netlist
 irdrop: $(LAYOUT_READY)
-	DESIGN=$(DESIGN) $(STREAM) scripts/workload_activity.py $(BUILD)/activity $(BUILD)/synth_registers.tsv $(BUILD)/activity.tcl > $(BUILD)/activity.log 2>&1
+	DESIGN=$(DESIGN) THREADS=$(CHECK_THREADS) WORKLOAD_SIM=$(WORKLOAD_SIM_RUN) $(STREAM) scripts/workload_activity.py $(BUILD)/activity $(BUILD)/final.v $(BUILD)/activity.tcl > $(BUILD)/activity.log 2>&1
 	LAYOUT_DEF=$(BUILD)/final.def ACTIVITY=$(BUILD)/activity.tcl OUT_DIR=$(BUILD)/irdrop $(PNR_CHECK) scripts/ir_drop.tcl > $(BUILD)/irdrop.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(BUILD)/irdrop.log | tail -20; exit $$status
 

@@ -29,31 +29,38 @@ read_def $::env(LAYOUT_DEF)
 
 # CONSTRAINTS AND WIRES
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $func_sdc}]
-set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
-set ::clock_tree_built $routed
+set block [ord::get_db_block]
+# Once the tree is built, the clock port drives the first buffer of the trunk alone.
+set tree_built [expr {[llength [[[$block findBTerm clk] getNet] getITerms]] == 1}]
+set ::clock_tree_built $tree_built
 read_constraints $sdc
 source $platform/setRC.tcl
 # The kit gives M8 and M9 no resistance. Sign-off charges 0.01 kohm/um on both, a little above
 # the extraction rules' 8.4e-3 and 8.9e-3, so the straps are sized against the harder figure.
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
-if {$routed} {
-  set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
-  set parasitics "extracted"
+  set parasitics "extracted ([file tail $::env(SPEF)])"
 } else {
-  # Before the tree is built one net drives every clock pin, and its propagated slew of over
-  # 100 ns inflates each flop's internal power a hundredfold. The clocks stay ideal, with the
-  # slew of a built tree.
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+  append parasitics ", propagated clocks"
+} else {
+  # Before the tree is built the port's net drives every clock pin, and its propagated slew of
+  # over 100 ns inflates each flop's internal power a hundredfold. The clocks stay ideal, with
+  # the slew of a built tree.
   unset_propagated_clock [all_clocks]
   set_clock_transition 30 [all_clocks]
-  estimate_parasitics -placement
-  set parasitics "placement estimate, ideal clocks of 30 ps slew"
+  append parasitics ", ideal clocks of 30 ps slew"
 }
 
 # ACTIVITY
-# Without a workload trace, data toggles 0.1 a cycle at every input and register, and the
-# clocks run at their SDC periods.
+# The workload trace gives every net of the netlist its activity. Without it, data toggles 0.1 a
+# cycle at every input and register, and the clocks run at their SDC periods.
 if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
   source $::env(ACTIVITY)
   set activity "workload trace ([file tail $::env(ACTIVITY)])"
@@ -94,7 +101,6 @@ report_power > $out_dir/power.rpt
 # FEED POINTS
 # Each net is fed at its block pins on M9 alone, as sign-off does. The solver takes every pin
 # shape as a source, so the lower layers' shapes at the die edge are dropped from the pins here.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set m9 [[$block getTech] findLayer M9]

@@ -10,52 +10,38 @@ DESIGN = json.loads(Path(os.environ.get("DESIGN", "design.json")).read_text())
 PERIOD_NS = next(clock["period_ns"] for clock in DESIGN["clocks"] if clock["port"] == "clk")
 PERIOD_PS = PERIOD_NS * 1000.0
 PLUSARGS = ["+test=workload", "+seed=1", f"+period_ns={PERIOD_NS}"]
+SCOPE = DESIGN["bench"]["top"] + ".dut"
 
-# The bench sits one level down so that the trace starts at the design.
-WRAPPER = """module power_dump;
-  lca_tb bench();
-  initial begin
-    $dumpfile("{saif}");
-    $dumpvars(0, bench.dut);
-  end
-endmodule
-"""
-
-# Behavioural clock gate: the latch is open while the clock is low.
-ICG_MODEL = """module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
-  logic open_latch;
-  always_latch if (!CLK) open_latch = ENA | SE;
-  assign GCLK = CLK & open_latch;
-endmodule
+# Each net's activity goes to every pin on it, the driver's included.
+HEADER = """proc net_activity {name activity duty} {
+  set pins [get_pins -quiet -of_objects [get_nets -quiet $name]]
+  if {[llength $pins] == 0} {
+    return
+  }
+  set_power_activity -pins $pins -activity $activity -duty $duty -clock clk
+  incr ::activity_nets
+}
+set ::activity_nets 0
 """
 
 
-def run_workload(build: Path) -> Path:
+def run_workload(build: Path, netlist: Path) -> Path:
     build.mkdir(parents=True, exist_ok=True)
-    saif = build / "workload.saif"
-    (build / "power_dump.sv").write_text(WRAPPER.format(saif=saif))
-    (build / "icg_model.sv").write_text(ICG_MODEL)
-    files = DESIGN["files"] + DESIGN["bench"]["files"]
-    subprocess.run(
-        ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", "4",
-         "--timescale", "1ns/1ps", "-Wno-fatal", "--top", "power_dump", "-Mdir", str(build / "obj"),
-         *files, str(build / "icg_model.sv"), str(build / "power_dump.sv")],
-        check=True, stdout=subprocess.DEVNULL)
-    result = subprocess.run([str(build / "obj" / "Vpower_dump"), *PLUSARGS],
-                            capture_output=True, text=True)
-    (build / "workload.log").write_text(result.stdout + result.stderr)
-    return saif
+    command = [os.environ["WORKLOAD_SIM"], str(build), SCOPE, str(netlist), *DESIGN["bench"]["files"], *PLUSARGS]
+    subprocess.run(command, check=True)
+    return build / "workload.saif"
 
 
-def read_saif(path: Path):
+def read_saif(path: Path, scope: list):
+    """Nets directly in the scope, each with its time low, time high and transitions."""
     nets = {}
-    scope = []
+    stack = []
     duration = None
     in_net = False
     for line in path.read_text().splitlines():
         stripped = line.strip()
         if stripped.startswith("(INSTANCE"):
-            scope.append(stripped.split()[1].replace("\\", ""))
+            stack.append(stripped.split()[1].replace("\\", ""))
         elif stripped == "(NET":
             in_net = True
         elif stripped.startswith("(DURATION"):
@@ -63,62 +49,49 @@ def read_saif(path: Path):
         elif stripped == ")":
             if in_net:
                 in_net = False
-            elif scope:
-                scope.pop()
-        elif in_net:
+            elif stack:
+                stack.pop()
+        elif in_net and stack == scope:
             match = re.match(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)\)", stripped)
             if match:
-                name = match.group(1).replace("\\", "")
-                nets[".".join(scope + [name])] = (int(match.group(2)), int(match.group(3)), int(match.group(4)))
+                nets[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)), int(match.group(4)))
     return nets, duration
 
 
+def input_ports(netlist: Path):
+    ports = set()
+    for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", netlist.read_text(), re.M):
+        high, low, name = match.groups()
+        if high is None:
+            ports.add(name)
+        else:
+            ports.update(f"{name}[{bit}]" for bit in range(int(low), int(high) + 1))
+    return ports
+
+
 def main():
-    build, registers, out = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
-    nets, duration = read_saif(run_workload(build))
+    build, netlist, out = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
+    nets, duration = read_saif(run_workload(build, netlist), SCOPE.split("."))
     cycles = duration / PERIOD_PS
-    prefix = "power_dump.bench.dut."
-    lines = []
-    mapped = missed = 0
+    ports = input_ports(netlist)
+    lines = [HEADER]
 
-    # REGISTERS
-    for row in registers.read_text().splitlines():
-        if row.startswith("#"):
-            continue
-        source, fate, instance, pin, polarity, _ = row.split("\t")
-        if fate != "kept":
-            continue
-        figures = nets.get(prefix + source.replace("/", "."))
-        if figures is None:
-            missed += 1
-            continue
-        low, high, toggles = figures
+    # NETS AND INPUT PORTS
+    # Time spent unknown before the resets counts as neither low nor high.
+    for name, (low, high, toggles) in sorted(nets.items()):
         duty = high / max(low + high, 1)
-        if polarity == "inverted":
-            duty = 1.0 - duty
-        name = instance.replace("/", ".")
-        lines.append(f"set_power_activity -pins [get_pins {{{name}/{pin}}}] "
-                     f"-activity {toggles / cycles:.5f} -duty {duty:.4f} -clock clk")
-        mapped += 1
+        activity = toggles / cycles
+        lines.append(f"net_activity {{{name}}} {activity:.5f} {duty:.4f}")
+        if name in ports and name not in ("clk", "ring_clk"):
+            lines.append(f"set_power_activity -input_ports [get_ports {{{name}}}] "
+                         f"-activity {activity:.5f} -duty {duty:.4f} -clock clk")
 
-    # PORTS
-    ports = 0
-    for key, (low, high, toggles) in sorted(nets.items()):
-        if not key.startswith(prefix) or "." in key[len(prefix):]:
-            continue
-        port = key[len(prefix):]
-        if port in ("clk", "ring_clk"):
-            continue
-        duty = high / max(low + high, 1)
-        lines.append(f"catch {{set_power_activity -input_ports [get_ports -quiet {{{port}}}] "
-                     f"-activity {toggles / cycles:.5f} -duty {duty:.4f} -clock clk}}")
-        ports += 1
-
-    header = (f"# workload +test=workload +seed=1, {duration / 1e6:.2f} us, {cycles:.0f} cycles of clk, "
-              f"{mapped} registers mapped, {missed} missed")
-    out.write_text("\n".join([header] + lines) + "\n")
-    print(header)
-    return 0 if mapped else 1
+    summary = (f"workload +test=workload +seed=1 on {netlist.name}, {duration / 1e6:.2f} us, "
+               f"{cycles:.0f} cycles of clk, {len(nets)} nets traced")
+    lines.append(f'puts "Activity: {summary}, $::activity_nets of them with pins"')
+    out.write_text("# " + summary + "\n" + "\n".join(lines) + "\n")
+    print(summary)
+    return 0 if nets else 1
 
 
 if __name__ == "__main__":
