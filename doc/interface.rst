@@ -29,7 +29,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.5 GHz (667 ps); 1.6 GHz (625 ps) in release 2.0
+     - core clock, 1.5 GHz (667 ps); 1.6 GHz (625 ps) in releases 2.0 and 2.1
    * - ``rst_n``
      - in
      - 1
@@ -134,12 +134,12 @@ Ports
      - in
      - 1
      -
-     - scan shift enable, 0 in function
+     - scan shift enable, 0 in function; from release 2.1 it also opens every register clock gate
    * - ``test_mode``
      - in
      - 1
      -
-     - opens clock gates and bypasses reset synchronizers, 0 in function
+     - opens the banks' clock gates and bypasses reset synchronizers, 0 in function
    * - ``scan_in``
      - in
      - 16
