@@ -197,11 +197,11 @@ layout-check: $(LAYOUT_READY)
 # SIGN-OFF
 # The command judges the final layout; the own checks cover what it does not measure. Every
 # step runs, and the target fails if any of them failed.
-# Release 1.0 is judged first, unchanged, then release 1.1 and the 1.6 GHz grade, each with its
-# own configuration and the same checks on its own build.
+# Release 1.0 is judged first, unchanged, then release 1.1, the 1.6 GHz grade and release 2.1,
+# each with its own configuration and the same checks on its own build.
 OWN_CHECKS := layout-check slices slvt scan-sim xcheck equiv irdrop
 signoff: SHELL := /bin/bash
-signoff: final eco-final grade-final
+signoff: final eco-final grade-final lp-final
 	@failed=0; \
 	$(SIGNOFF) run signoff/lca.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; done; \
@@ -209,13 +209,15 @@ signoff: final eco-final grade-final
 	for check in $(OWN_CHECKS); do $(ECO_CHECK) $$check || { echo "FAIL release 1.1 $$check"; failed=1; }; done; \
 	$(SIGNOFF) run signoff/lca_1600.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(GRADE_CHECK) $$check || { echo "FAIL grade 1600 $$check"; failed=1; }; done; \
+	$(SIGNOFF) run signoff/lca_1600_lp.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(LP_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; \
 	exit $$failed
 
 # LANDING CHECKS
 # Each check counts as one test, and the last line gives the totals. A routed figure that misses
 # (negative slack, an unrouted net, a router violation) fails unless signoff/pending has a row
-# lca:route:FIGURE for it, lca-eco:route:FIGURE for release 1.1 or lca_1600:route:FIGURE for the
-# 1.6 GHz grade.
+# lca:route:FIGURE for it, lca-eco:route:FIGURE for release 1.1, lca_1600:route:FIGURE for the
+# 1.6 GHz grade or lca_1600_lp:route:FIGURE for release 2.1.
 CI := build/ci
 PENDING := signoff/pending
 # Further tests, each a make target that runs after the others and counts as one test
@@ -250,22 +252,32 @@ BAD_PLACE = sed '/gen_slice\\\[1\\\]\.u_slice\.u_sram\.u_ram fakeram_256x64/s/ )
 BAD_SLVT = ! LAYOUT_DEF=$(BUILD)/final.def SLVT_LIMIT=1 $(PNR_CHECK) scripts/slvt_share.tcl > $(CI)/bad_slvt.out 2>&1; \
   grep -q '^FAIL slvt_share' $(CI)/bad_slvt.out
 
+# The four function runs need only the sources, so they run beside the layout tests, two cores
+# each, and report once those are done.
+FUNCTION_ONLY := --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 2
+ci_function = ( $(call ci_test,$(1),$(call signoff_partial,$(FUNCTION_ONLY),ci-$(1),$(2))) ) > $(CI)/$(1).status 2>&1
+
 ci: SHELL := /bin/bash
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI) build/signoff
-	@$(call ci_test,function,$(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci-function))
-	@$(call ci_test,route,$(call route_misses,route,$(BUILD)/route_figures.txt,lca))
-	@$(call ci_test,early,$(call signoff_partial,--early $(BUILD)/place.def,ci-early))
-	@$(call ci_test,layout,$(call check_layout,$(BUILD)/floorplan.def,floorplan) && $(call check_layout,$(BUILD)/place.def,place))
-	@$(call ci_test,bad_layout,$(BAD_PLACE))
-	@$(foreach test,$(CI_EXTRA_TESTS),$(call ci_test,$(test),$(MAKE) $(test));)
-	@$(call ci_test,bad_slvt,$(BAD_SLVT))
-	@$(call ci_test,eco_function,$(MAKE) eco-src && $(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci-eco-function,signoff/lca_eco.toml))
-	@$(call ci_test,eco_route,$(call route_misses,eco-route,$(ECO)/route_figures.txt,lca-eco))
-	@$(call ci_test,eco_equiv,$(MAKE) eco-final && $(ECO_CHECK) equiv)
-	@$(call ci_test,grade_function,$(MAKE) grade-src && $(call signoff_partial,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,ci-grade-function,signoff/lca_1600.toml))
-	@$(call ci_test,grade_route,$(call route_misses,grade-route,$(GRADE)/route_figures.txt,lca_1600))
-	@$(call ci_test,grade_equiv,$(MAKE) grade-final && $(GRADE_CHECK) equiv)
+	@$(MAKE) --no-print-directory eco-src grade-src lp-src > $(CI)/sources.log 2>&1
+	@$(call ci_function,function,signoff/lca.toml) & \
+	$(call ci_function,eco_function,signoff/lca_eco.toml) & \
+	$(call ci_function,grade_function,signoff/lca_1600.toml) & \
+	$(call ci_function,lp_function,signoff/lca_1600_lp.toml) & \
+	$(call ci_test,route,$(call route_misses,route,$(BUILD)/route_figures.txt,lca)); \
+	$(call ci_test,early,$(call signoff_partial,--early $(BUILD)/place.def,ci-early)); \
+	$(call ci_test,layout,$(call check_layout,$(BUILD)/floorplan.def,floorplan) && $(call check_layout,$(BUILD)/place.def,place)); \
+	$(call ci_test,bad_layout,$(BAD_PLACE)); \
+	$(foreach test,$(CI_EXTRA_TESTS),$(call ci_test,$(test),$(MAKE) $(test));) \
+	$(call ci_test,bad_slvt,$(BAD_SLVT)); \
+	$(call ci_test,eco_route,$(call route_misses,eco-route,$(ECO)/route_figures.txt,lca-eco)); \
+	$(call ci_test,eco_equiv,$(MAKE) eco-final && $(ECO_CHECK) equiv); \
+	$(call ci_test,grade_route,$(call route_misses,grade-route,$(GRADE)/route_figures.txt,lca_1600)); \
+	$(call ci_test,grade_equiv,$(MAKE) grade-final && $(GRADE_CHECK) equiv); \
+	$(call ci_test,lp_route,$(call route_misses,lp-route,$(LP)/route_figures.txt,lca_1600_lp)); \
+	$(call ci_test,lp_equiv,$(MAKE) lp-final && $(LP_CHECK) equiv); \
+	wait; cat $(CI)/*function.status
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 
 # RELEASE 1.1
@@ -453,8 +465,10 @@ lp-final: lp-src lp-outline
 LP_CHECK = $(LP_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(LP_SIGNOFF)/parasitics/SS.spef \
   HANDOFF_SPEF=$(LP_SIGNOFF)/parasitics SIGNOFF_REPORT=$(LP_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_lp.rst
 
+LP_CHECKS := $(OWN_CHECKS)
+
 lp-check: lp-final
-	@failed=0; for check in $(OWN_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; exit $$failed
+	@failed=0; for check in $(LP_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; exit $$failed
 
 lp-handoff: lp-final
 	$(LP_CHECK) handoff
