@@ -150,3 +150,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 75,907
      - 12,011
+   * - 14 where release 2.0's power goes (no layout built)
+     - 15
+     - analysis of run 12's sign-off; own drop fixed
+     - +14.7
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 75,907
+     - 12,011
