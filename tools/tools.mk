@@ -32,3 +32,4 @@ EQUIV_RUN := tools/equiv.sh
 XCHECK_RUN := tools/xcheck.sh
 SCAN_SIM_RUN := tools/scan_sim.sh
 WORKLOAD_SIM_RUN := tools/workload_sim.sh
+LOCKSTEP_RUN := tools/lockstep.sh
