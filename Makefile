@@ -265,6 +265,7 @@ ci:
 	$(call ci_function,eco_function,signoff/lca_eco.toml) & \
 	$(call ci_function,grade_function,signoff/lca_1600.toml) & \
 	$(call ci_function,lp_function,signoff/lca_1600_lp.toml) & \
+	( $(call ci_test,lp_lockstep,$(MAKE) lp-lockstep) ) > $(CI)/lp_lockstep.status 2>&1 & \
 	$(call ci_test,route,$(call route_misses,route,$(BUILD)/route_figures.txt,lca)); \
 	$(call ci_test,early,$(call signoff_partial,--early $(BUILD)/place.def,ci-early)); \
 	$(call ci_test,layout,$(call check_layout,$(BUILD)/floorplan.def,floorplan) && $(call check_layout,$(BUILD)/place.def,place)); \
@@ -277,7 +278,7 @@ ci:
 	$(call ci_test,grade_equiv,$(MAKE) grade-final && $(GRADE_CHECK) equiv); \
 	$(call ci_test,lp_route,$(call route_misses,lp-route,$(LP)/route_figures.txt,lca_1600_lp)); \
 	$(call ci_test,lp_equiv,$(MAKE) lp-final && $(LP_CHECK) equiv); \
-	wait; cat $(CI)/*function.status
+	wait; cat $(CI)/*function.status $(CI)/lp_lockstep.status
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 
 # RELEASE 1.1
@@ -432,7 +433,7 @@ endef
 $(eval $(call lp_stamp,src,$(RTL) $(wildcard tb/*) $(LP_PATCHES)))
 $(eval $(call lp_stamp,outline,$(GRADE)/final.odb flow/released_outline.tcl,$(GRADE)/final.def))
 
-.PHONY: lp-src lp-outline lp-synth lp-place lp-cts lp-route lp-final lp-check lp-handoff
+.PHONY: lp-src lp-outline lp-synth lp-place lp-cts lp-route lp-final lp-check lp-handoff lp-lockstep
 lp-src: $(LP_SRC)/applied
 $(LP_SRC)/applied: $(LP)/src.sums
 	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && cp -r rtl tb $(LP_SRC)/
@@ -465,13 +466,18 @@ lp-final: lp-src lp-outline
 LP_CHECK = $(LP_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(LP_SIGNOFF)/parasitics/SS.spef \
   HANDOFF_SPEF=$(LP_SIGNOFF)/parasitics SIGNOFF_REPORT=$(LP_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_lp.rst
 
-LP_CHECKS := $(OWN_CHECKS)
+LP_CHECKS := $(OWN_CHECKS) lp-lockstep
 
 lp-check: lp-final
 	@failed=0; for check in $(LP_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; exit $$failed
 
 lp-handoff: lp-final
 	$(LP_CHECK) handoff
+
+# Every register of release 2.1 against release 2.0's, cycle by cycle, in four bench tests. A
+# gate that opens when release 2.0 held its register can leave every port as it was.
+lp-lockstep: grade-src lp-src
+	THREADS=$(CHECK_THREADS) $(LOCKSTEP_RUN) $(LP)/lockstep $(GRADE_SRC) $(LP_SRC) workload:1 gates:2 reset:9 drain:12
 endif
 
 clean:
