@@ -210,7 +210,8 @@ signoff: final eco-final grade-final lp-final
 	$(SIGNOFF) run signoff/lca_1600.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(GRADE_CHECK) $$check || { echo "FAIL grade 1600 $$check"; failed=1; }; done; \
 	$(SIGNOFF) run signoff/lca_1600_lp.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(LP_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; \
+	for check in $(OWN_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; \
+	$(MAKE) --no-print-directory lp-lockstep || { echo "FAIL release 2.1 lp-lockstep"; failed=1; }; \
 	exit $$failed
 
 # LANDING CHECKS
@@ -466,10 +467,10 @@ lp-final: lp-src lp-outline
 LP_CHECK = $(LP_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(LP_SIGNOFF)/parasitics/SS.spef \
   HANDOFF_SPEF=$(LP_SIGNOFF)/parasitics SIGNOFF_REPORT=$(LP_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_lp.rst
 
-LP_CHECKS := $(OWN_CHECKS) lp-lockstep
 
 lp-check: lp-final
-	@failed=0; for check in $(LP_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; exit $$failed
+	@failed=0; for check in $(OWN_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; \
+	$(MAKE) --no-print-directory lp-lockstep || { echo "FAIL release 2.1 lp-lockstep"; failed=1; }; exit $$failed
 
 lp-handoff: lp-final
 	$(LP_CHECK) handoff
