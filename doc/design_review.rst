@@ -388,3 +388,104 @@ its layout with sign-off's SS extraction.
      - The specification gives the grade's clock (625 ps) and throughput
        (1,488 MS/s) beside release 1.1's.
      - sign-off (bench, goals)
+
+Release 2.1
+-----------
+
+The power plan of release 2.1 was reviewed by one reviewer who had only the
+specification and the plan's section. The cases were the first cycle after
+each reset with every gate closed, a gate end on the last sample of a shot
+and of an integration, shift entry and exit with gates in any state, the
+enable path to the farthest gate at SS, hold at FF on gated flops, the power
+budget's arithmetic against the load rates, the gate sizes and the banks'
+branches, and whether the checks would catch a gate wrong by one cycle, left
+open or left closed. The reset cases, the gate ends, shift entry and exit,
+the slices' enable paths and the flop and tree figures were confirmed. The
+rows below keep the faults, with the figures of run 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The plan gave release 2.0's clock gates 0.3 mW, which puts 20 uW on
+       each of the banks' 15 gates; at that rate 530 more gates would draw
+       10.6 mW and take the total over 80 mW.
+     - moderate
+     - The 0.3 mW was an estimate. Run 14 gives the banks' gates 0.024 mW,
+       and run 15 measures the register gates of release 2.1 directly from
+       sign-off's per-instance power.
+     - runs 14 and 15; sign-off (power, goals)
+   * - L2
+     - Data gating of the multipliers saves nothing: in release 2.0 the
+       ``s1`` registers already load only on valid products, so their
+       operands already hold between products.
+     - moderate
+     - Agreed. Item 3 of the plan brings no saving and no change; the
+       ``s1`` gate keeps release 2.0's enable exactly.
+     - lockstep check
+   * - L3
+     - A gate left open, or opening a cycle early while its register is not
+       read (an ``s2`` gate, a stage word while ``out_valid`` is low),
+       changes no port value, so the bench, the mutant draw and a port
+       comparison all pass it.
+     - moderate
+     - A lockstep check runs four bench tests on release 2.0's and release
+       2.1's RTL and compares all 15,776 register bits at every edge. It
+       fails a copy with the ``s3`` product gate held open (reset test,
+       cycle 19,498) while the bench passes that copy.
+     - ``make lp-lockstep``
+   * - L4
+     - The specification said that ``test_mode`` opens the clock gates; in
+       capture with ``scan_en`` at 0 the register gates follow their
+       enables.
+     - moderate
+     - The specification now says that ``test_mode`` opens the banks' gates
+       and ``scan_en`` every register gate, and capture tests the enables.
+     - text
+   * - L5
+     - The shift constraints hold ``scan_en`` at 1, so its path into the
+       gates' test enable is not timed, and a late rise could drop one shift
+       edge for a gate's flops.
+     - minor
+     - Kept as in releases 1.0 to 2.0, where every scan flop's select is
+       untimed the same way. The tester changes ``scan_en`` only between
+       shift and capture, with a whole 10 ns shift period to spare, and the
+       gate's latch passes no pulse while the clock is low.
+     - scan shift simulation (whole chains)
+   * - L6
+     - The plan's table summed to 99.9 mW and 75.5 mW, not 99.6 and 75, and
+       2,476 flops stay free, not about 2,400.
+     - minor
+     - Run 15 gives the measured split of release 2.1 beside release 2.0's.
+     - run 15
+   * - L7
+     - The budget gave the nets behind the gates no line and took a low rate
+       for ``read_word`` and ``sum_word``.
+     - minor
+     - Sign-off counts the gated nets in its clock group. Run 14 measured
+       the loads: ``read_word`` 1.30% and ``sum_word`` 2.18% of cycles.
+     - runs 14 and 15
+   * - L8
+     - Gates sized by a rule before placement, with ICGx5 driving 60% more
+       load a unit of drive than ICGx4, would miss the 60 ps sink slew
+       first; and a shallower tree moves the banks' branches.
+     - minor
+     - Seen in run 15: ICGx5 gates of 24 flops gave 61.7 ps at TT. Gates of
+       more than 16 flops now take ICGx8DC, and the worst clock-pin slew is
+       50.4 ps. The banks join the six-level tree three levels up, and
+       sign-off's slack covers their paths.
+     - sign-off (clocks, slack)
+   * - L9
+     - The enables of the pending sums have four inputs, and the enables of
+       the output buffer, the bank update and ``written`` come from central
+       counters, which the per-slice report does not reach.
+     - minor
+     - The per-slice report now gives the worst path into every gate enable
+       pin of each slice, and a last row for the gates outside the slices.
+     - per-slice report

@@ -1058,3 +1058,13 @@ Targets: ``SIGNOFF PASS lca_1600_lp`` with ``power_mw`` at most 80; setup
 and hold met at SS and FF in both modes; the per-slice rows non-negative at
 625 ps; SLVT at most 28%; 16 whole chains; the static drop under 2% a rail;
 clock-pin slew within 60 ps; and ``bench_msps`` at least 1,488.
+
+After review and run 15. The review's rows L1 to L9 in the design review
+changed the plan in four places. Data gating (item 3) was dropped, since the
+``s1`` registers already held their operands in release 2.0. A lockstep
+check of every register against release 2.0's joined the checks. The
+specification now names ``scan_en`` as the register gates' test enable.
+Gates of more than 16 flops take ICGx8DC, after ICGx5 gates of 24 flops
+missed the clock-pin slew, and the placement density of release 2.1 is
+0.64, since the gated netlist is a tenth smaller. Run 15 gives the figures
+that replaced the estimates of the table above.
