@@ -44,3 +44,18 @@ lca_1600,setup_slack_ns,0.014714
 lca_1600,synth_cells,71618
 lca_1600,timed_endpoints,65542
 lca_1600,wire_length_um,392410
+lca_1600_lp,bench_cycles,25935
+lca_1600_lp,bench_msps,1488
+lca_1600_lp,cell_area_um2,10469.8
+lca_1600_lp,core_area_um2,35404.6
+lca_1600_lp,die_area_um2,35404.6
+lca_1600_lp,excepted_endpoints,1038
+lca_1600_lp,exceptions,14
+lca_1600_lp,hold_slack_ns,0.007916
+lca_1600_lp,max_delays_ns,5.625
+lca_1600_lp,period_ns,0.625
+lca_1600_lp,power_mw,74.4238
+lca_1600_lp,setup_slack_ns,0.006437
+lca_1600_lp,synth_cells,51853
+lca_1600_lp,timed_endpoints,66602
+lca_1600_lp,wire_length_um,330760
