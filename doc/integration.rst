@@ -355,3 +355,37 @@ What changes for the chip:
   release 1.1.
 
 .. include:: handoff_timing_1600.rst
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 at lower power: the same function, ports and
+cycles at 625 ps, with most register groups clocked through clock gates
+that open only on the cycles on which the registers load. Its outline, pin
+section and supply grid are release 2.0's, and ``signoff`` holds its ports,
+pins, pin order and outline against release 2.0's final DEF, so a top level
+floorplanned for release 2.0 takes it as it is. ``make lp-handoff`` writes
+the same set of views into ``build/lca_1600_lp/handoff`` and times them
+against release 2.1's sign-off.
+
+What changes for the chip:
+
+- Power. The block draws 74.4 mW on the bench's workload at TT, against
+  99.6 mW in release 2.0 (sign-off's figures, the banks at 2.5 mW and their
+  Liberty power). Supply pins and the grid are unchanged, and the static
+  drop is lower.
+- Clock latencies. The tree is new: 267 buffers and 534 register gates in
+  place of release 2.0's 429 buffers. The latencies and timing models below
+  are those of the new layout; a top that balanced its tree to release
+  2.0's latency must balance it again.
+- Test. ``scan_en`` now also opens every register gate, so shift is
+  unchanged and every chain shifts whole. In capture (``scan_en`` low,
+  ``test_mode`` high) the register gates follow their enables, and only the
+  banks' gates are held open by ``test_mode``. An ATPG model of the block
+  must therefore take the gates as cells with an enable and a test enable,
+  not as buffers.
+- The ring register, the drop record and the host software are those of
+  release 1.1.
+
+.. include:: handoff_timing_lp.rst
+
