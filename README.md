@@ -9,16 +9,82 @@ bank per lag, and sends the sums of the last shot of each integration to the
 spectral estimator. A register ring on its own 100 MHz clock sets the
 sequencer and reads the status. It is one flat ASAP7 block in a 5:1 strip,
 with `LAGS` = 15 lags and 15 `fakeram_256x64` banks. Releases 1.0 and 1.1 run
-at 1.5 GHz, and release 2.0 is the same block at 1.6 GHz.
+at 1.5 GHz, release 2.0 is the same block at 1.6 GHz, and release 2.1 is
+release 2.0 with its register groups clocked through gates, at three
+quarters of its power.
 
-![Final layout of release 2.0: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout_1600.png)
+![Final layout of release 2.1: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout_lp.png)
 
-The picture is generated. `make grade-final` draws it with `flow/picture.tcl`
-into `build/lca_1600/final.png`, and `doc/layout_1600.png` is the one of
-release 2.0 from run 13 (`doc/layout.png` is release 1.1's, from run 11). It
-shows the cells without fill, the banks, the signal pins (front end north,
-output south, clocks, ring and scan west) and only the clock trunk and the
-first branches of each clock tree.
+The picture is generated. `make lp-final` draws it with `flow/picture.tcl`
+into `build/lca_1600_lp/final.png`, and `doc/layout_lp.png` is the one of
+release 2.1 from run 15 (`doc/layout_1600.png` is release 2.0's, from run
+13, and `doc/layout.png` release 1.1's, from run 11). It shows the cells
+without fill, the banks, the signal pins (front end north, output south,
+clocks, ring and scan west) and only the clock trunk and the first branches
+of each clock tree.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 at lower power: the same function, cycle for
+cycle at every port, at 625 ps with every limit of the grade, in release
+2.0's outline and with its pins in their places. Its RTL is release 2.0's
+with `lp/clock_gating.patch`, which clocks each register group through the
+project's clock gate by the enable it already had: 534 gates of at most 36
+flops hold 13,181 of the 15,776 flops, and each gate drives its flops with
+no buffer behind it. `scan_en` opens every gate in shift. The locked bench
+of release 1.1 passes unchanged, a lockstep run of four bench tests finds
+every register of release 2.1 equal to release 2.0's at every clock edge,
+and the final netlist is proved equal to release 2.1's RTL. Run 14 records
+where release 2.0's power went, and run 15 the build of release 2.1.
+
+| target | specification | measured in run 15 |
+|---|---|---|
+| power | at most 80 mW on the bench's workload at TT, banks at 2.5 mW | 74.4 mW by sign-off, which adds the banks' Liberty power (3.6 mW); release 2.0: 99.6 mW |
+| core clock | 625 ps at SS, 0.63 V, 100 C, 5% OCV | setup +6.4 ps at SS, +92.4 at TT, +135.4 at FF; minimum period 607.7 ps at SS |
+| hold | met at SS and FF, both modes | +23.9 ps at SS, +7.9 ps at FF |
+| shift mode | 100 MHz, 16 chains of at most 1,000 flops, chain 0 ring flops, lockup latch, core flops | setup +592.4 ps at SS; 15 chains of 986 and one of 982, all 16 shift whole |
+| port budgets | inputs 300 ps, `out_ready` 333 ps, outputs 267 ps, ring 4 ns | met; port registers within 10.6 ps of the mean arrival |
+| outline and pins | release 2.0's die, pins and pin order | unchanged, held by sign-off's frozen check against release 2.0's final DEF |
+| broadcast per slice | non-negative setup slack, no exception, gate enables included | worst enable +199.6 ps, worst sample +158.3 ps, worst gate enable +161.2 ps at SS |
+| throughput | 1,488 MS/s | 1,488 MS/s |
+| SLVT share | at most 28% of cells | 7.49% |
+| static IR drop | 2% a rail at 2.5 mW a bank | sign-off 0.49%; own run 0.57% VDD, 0.67% VSS |
+| clock-pin slew | 60 ps at TT | 50.4 ps |
+| DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router violations |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 |
+| placed cells, utilization | | 57,519 cells; 59.7% by sign-off's count, 59.3% by the own layout check, which leaves the tap cells out |
+| hand-off views | usable outside the repository | the set of release 2.0, timed within 1.0 ps of sign-off |
+
+The power splits as follows (sign-off's per-instance power, run 13 and run
+15, in mW; the banks' 37.5 mW of the specification come on top):
+
+| group | release 2.0 | release 2.1 |
+|---|---|---|
+| flops | 33.08 | 14.77 |
+| clock tree buffers | 12.75 (471 cells) | 6.39 (305 cells) |
+| register clock gates | | 2.28 (534 gates) |
+| logic | 12.59 | 9.83 |
+| banks' gates and the banks' Liberty power | 3.65 | 3.65 |
+| total with the banks | 99.57 | 74.42 |
+
+What changes for the chip, its timing models and clock latencies, and the
+gates' behaviour in test, is in `doc/integration.rst`, Release 2.1.
+
+What stays open in release 2.1, with its reason:
+
+- Three mutants of sign-off's draw survive, listed in `tb/pending`. Two
+  cannot be seen at any port (an extra product after reset, as in release
+  2.0, and the reset value of an active phasor that every shot start
+  overwrites). The third, the written bit of channel 0 gate 48 stuck at 0,
+  shows only with more than 48 gates and two shots on channel 0, which the
+  locked bench never sets up.
+- Release 2.1's RTL is not proved equal to release 2.0's. The equivalence
+  tool, with clock gates read as enables and both resets named, paired no
+  register across the renamed arrays and ended undecided after 2,400 s
+  (run 15). The lockstep comparison of all registers in four bench tests
+  stands in for the proof.
+- Setup at SS has 6.4 ps of margin, against 14.7 ps in release 2.0; the
+  worst path is again the `out_ready` port path.
 
 ## Release 2.0
 
@@ -45,11 +111,11 @@ passed (`runs/13-release-2.0.rst`).
 | broadcast per slice | non-negative setup slack, no exception | worst enable +155.3 ps, worst sample +111.6 ps at SS |
 | throughput | 1,488 MS/s (93% valid on 625 ps) | 1,488 MS/s |
 | SLVT share | at most 28% of cells | 6.85% |
-| static IR drop | 2% a rail at 2.5 mW a bank | sign-off 0.63%; own run 1.10% VDD, 1.24% VSS |
+| static IR drop | 2% a rail at 2.5 mW a bank | sign-off 0.63%; own run 1.10% VDD, 1.24% VSS (0.70% and 0.71% with the check fixed in run 14) |
 | clock-pin slew | 60 ps at TT | 27.4 ps |
 | DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router violations |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 |
-| placed cells, utilization | | 75,907 cells, 64.0% |
+| placed cells, utilization | | 75,907 cells; 64.0% by sign-off's count, 63.7% by the own layout check, which leaves the tap cells out |
 | hand-off views | usable outside the repository | the set of release 1.1, timed within 0.2 ps of sign-off |
 | power | | 99.6 mW on the bench's workload run at TT (95.5 in release 1.1) |
 
@@ -65,8 +131,9 @@ What stays open in release 2.0, with its reason:
   restarts.
 - Hold at FF has 2.6 ps of margin, at the input of scan chain 15 and the
   scan hops beside it, against 3.6 ps in release 1.1.
-- The own static drop rose to 1.24% while sign-off's fell to 0.63%. Both lie
-  under 2%, and we have not traced why they moved apart.
+- The own static drop rose to 1.24% while sign-off's fell to 0.63%. Run 14
+  traced it to the own check, which guessed the logic's activity and kept
+  ideal clocks. Fixed, it reads 0.70% and 0.71% on release 2.0.
 
 ## Release 1.1
 
@@ -189,8 +256,10 @@ What stays open in every release, with its reason:
 | `doc/handoff_timing.rst` | model and clock-latency tables of release 1.0, generated by `make handoff` |
 | `doc/handoff_timing_eco.rst` | the same for release 1.1, generated by `make eco-handoff` |
 | `doc/handoff_timing_1600.rst` | the same for release 2.0, generated by `make grade-handoff` |
+| `doc/handoff_timing_lp.rst` | the same for release 2.1, generated by `make lp-handoff` |
 | `eco/` | the RTL and bench patches of release 1.1, and its design description |
 | `grade/` | the design description of release 2.0; its RTL timing patches would go here (none so far) |
+| `lp/` | the clock gating patch of release 2.1 and its design description |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, with versions |
 
@@ -199,10 +268,12 @@ What stays open in every release, with its reason:
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
 OpenROAD, KLayout's Python module, Verilator, and the tools that
 `tools/README.rst` lists. Sign-off is the installed `signoff` command,
-configured in `signoff/lca.toml`, `signoff/lca_eco.toml` and
-`signoff/lca_1600.toml`, each with the specification's limits of its release
-(`signoff/lca.limits.toml`, or `signoff/lca_1600.limits.toml` for release
-2.0) and the entries they share in `signoff/lca_common.toml`.
+configured in `signoff/lca.toml`, `signoff/lca_eco.toml`,
+`signoff/lca_1600.toml` and `signoff/lca_1600_lp.toml`, each with the
+specification's limits of its release (`signoff/lca.limits.toml`,
+`signoff/lca_1600.limits.toml` for release 2.0, or
+`signoff/lca_1600_lp.limits.toml` for release 2.1) and the entries they share
+in `signoff/lca_common.toml`.
 
 | command | what it does |
 |---|---|
@@ -212,7 +283,10 @@ configured in `signoff/lca.toml`, `signoff/lca_eco.toml` and
 | `make eco-handoff` | the hand-off views of release 1.1 in `build/lca_eco/handoff`, timed against its sign-off |
 | `make grade-final` | release 2.0: the patched copy of RTL and bench in `build/lca_1600/src`, release 1.1's outline and pins, synthesis at 625 ps and the whole flow to the final layout, GDS and picture in `build/lca_1600` |
 | `make grade-handoff` | the hand-off views of release 2.0 in `build/lca_1600/handoff`, timed against its sign-off |
-| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`) and release 2.0 (`signoff/lca_1600.toml`, `make grade-check`) |
+| `make lp-final` | release 2.1: the copy of release 2.0's sources with `lp/clock_gating.patch` in `build/lca_1600_lp/src`, release 2.0's outline and pins, synthesis and the whole flow to the final layout, GDS and picture in `build/lca_1600_lp` |
+| `make lp-lockstep` | every register of release 2.1 against release 2.0's at every clock edge, in the bench tests workload, gates, reset and drain |
+| `make lp-handoff` | the hand-off views of release 2.1 in `build/lca_1600_lp/handoff`, timed against its sign-off |
+| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`) and release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep`) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
 The test command is `bash .ci/run`. It runs the function checks of the
@@ -221,20 +295,24 @@ through detailed routing and the final layout, the early sign-off on the
 placed layout, the layout check and its failing case, equivalence, the
 unknown-state run, the SLVT share and the scan shift, then release 1.1's
 function checks, its ECO through routing and the equivalence of its final
-netlist, then release 2.0's function checks at 625 ps, its flow through
-detailed routing and the equivalence of its final netlist, and ends with a
-line `N passed, M failed`.
+netlist, then release 2.0's and release 2.1's flows through detailed
+routing and the equivalence of their final netlists. The function checks of
+all four releases and release 2.1's lockstep check run beside the layout
+tests, two cores each, and report at the end. The run ends with a line
+`N passed, M failed`.
 
 Release 1.0 is rebuilt by `make final` on any later commit, since what its
 RTL and scripts build stays unchanged, or from its own commit 496abb2.
-Release 1.1 is rebuilt by `make eco-final` on top of it, and release 2.0 by
+Release 1.1 is rebuilt by `make eco-final` on top of it, release 2.0 by
 `make grade-final`, which takes release 1.1's outline and pins from its final
-layout. Run 13 rebuilt all three and found the final DEFs of releases 1.0 and
-1.1 at md5 580c1e68 and e8a191d5, as in runs 09 and 11.
+layout, and release 2.1 by `make lp-final`, which takes release 2.0's. Their
+final DEFs stay at md5 580c1e68 (1.0), e8a191d5 (1.1) and 2dd36296 (2.0)
+after every change of the shared scripts.
 
 A release is built from a clean checkout with an empty `build/`:
 `make signoff SIGNOFF_FLAGS=--release`, then `make handoff RUN=NN`,
-`make eco-handoff RUN=NN` and `make grade-handoff RUN=NN`. The first
+`make eco-handoff RUN=NN`, `make grade-handoff RUN=NN` and
+`make lp-handoff RUN=NN`. The first
 rebuilds everything from the RTL and signs it off against the release bars,
 and the others need sign-off's extraction of each layout. The sign-off
 command refuses `--record` together with `--release`, so a run with
