@@ -160,3 +160,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 75,907
      - 12,011
+   * - 15 release 2.1, register clock gating
+     - 15
+     - SIGNOFF PASS lca_1600_lp (record), 74.4 mW
+     - +6.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 57,519
+     - 10,470
