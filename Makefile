@@ -215,7 +215,9 @@ signoff: final eco-final grade-final lp-final
 	exit $$failed
 
 # LANDING CHECKS
-# Each check counts as one test, and the last line gives the totals. A routed figure that misses
+# Each check counts as one test, and the last line gives the totals. Release 2.1's routed
+# figures are read after its ECO, which mends the last hold misses of its detailed routes. A
+# routed figure that misses
 # (negative slack, an unrouted net, a router violation) fails unless signoff/pending has a row
 # lca:route:FIGURE for it, lca-eco:route:FIGURE for release 1.1, lca_1600:route:FIGURE for the
 # 1.6 GHz grade or lca_1600_lp:route:FIGURE for release 2.1.
@@ -277,7 +279,7 @@ ci:
 	$(call ci_test,eco_equiv,$(MAKE) eco-final && $(ECO_CHECK) equiv); \
 	$(call ci_test,grade_route,$(call route_misses,grade-route,$(GRADE)/route_figures.txt,lca_1600)); \
 	$(call ci_test,grade_equiv,$(MAKE) grade-final && $(GRADE_CHECK) equiv); \
-	$(call ci_test,lp_route,$(call route_misses,lp-route,$(LP)/route_figures.txt,lca_1600_lp)); \
+	$(call ci_test,lp_route,$(call route_misses,lp-eco,$(LP)/eco_figures.txt,lca_1600_lp)); \
 	$(call ci_test,lp_equiv,$(MAKE) lp-final && $(LP_CHECK) equiv); \
 	wait; cat $(CI)/*function.status $(CI)/lp_lockstep.status
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
@@ -434,7 +436,7 @@ endef
 $(eval $(call lp_stamp,src,$(RTL) $(wildcard tb/*) $(LP_PATCHES)))
 $(eval $(call lp_stamp,outline,$(GRADE)/final.odb flow/released_outline.tcl,$(GRADE)/final.def))
 
-.PHONY: lp-src lp-outline lp-synth lp-place lp-cts lp-route lp-final lp-check lp-handoff lp-lockstep
+.PHONY: lp-src lp-outline lp-synth lp-place lp-cts lp-route lp-eco lp-final lp-check lp-handoff lp-lockstep
 lp-src: $(LP_SRC)/applied
 $(LP_SRC)/applied: $(LP)/src.sums
 	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && cp -r rtl tb $(LP_SRC)/
@@ -460,6 +462,9 @@ lp-cts: lp-src lp-outline
 
 lp-route: lp-src lp-outline
 	$(LP_MAKE) route
+
+lp-eco: lp-src lp-outline
+	$(LP_MAKE) eco
 
 lp-final: lp-src lp-outline
 	$(LP_MAKE) final

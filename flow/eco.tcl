@@ -109,3 +109,4 @@ report_clock_skew
 report_checks -path_delay max -format full_clock_expanded > $build_dir/eco_setup_path.txt
 report_checks -path_delay min -format full_clock_expanded > $build_dir/eco_hold_path.txt
 puts "Cells added: [expr {[llength [$block getInsts]] - $cells_before}]"
+write_figures $build_dir/eco_figures.txt
