@@ -375,9 +375,11 @@ What changes for the chip:
   Liberty power). Supply pins and the grid are unchanged, and the static
   drop is lower.
 - Clock latencies. The tree is new: 267 buffers and 534 register gates in
-  place of release 2.0's 429 buffers. The latencies and timing models below
-  are those of the new layout; a top that balanced its tree to release
-  2.0's latency must balance it again.
+  place of release 2.0's 429 buffers. The mean latency of ``clk`` at SS is
+  317.5 ps as in release 2.0, but the registers spread over 26.5 ps in place
+  of 11.3 ps, and ``ring_clk`` arrives 11.7 ps earlier (tables below). The
+  timing models are those of the new layout, and a top that timed its port
+  paths against release 2.0's models must time them again.
 - Test. ``scan_en`` now also opens every register gate, so shift is
   unchanged and every chain shifts whole. In capture (``scan_en`` low,
   ``test_mode`` high) the register gates follow their enables, and only the
