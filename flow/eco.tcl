@@ -109,4 +109,14 @@ report_clock_skew
 report_checks -path_delay max -format full_clock_expanded > $build_dir/eco_setup_path.txt
 report_checks -path_delay min -format full_clock_expanded > $build_dir/eco_hold_path.txt
 puts "Cells added: [expr {[llength [$block getInsts]] - $cells_before}]"
-write_figures $build_dir/eco_figures.txt
+
+# Without a round the routed stage's figures stand, and the router's count exists only after a
+# detailed route in this session.
+if {[file exists $build_dir/eco_figures.txt]} {
+  file delete $build_dir/eco_figures.txt
+}
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0 || $mode_tree_swaps > 0} {
+  write_figures $build_dir/eco_figures.txt
+} else {
+  file copy $build_dir/route_figures.txt $build_dir/eco_figures.txt
+}
