@@ -35,9 +35,15 @@ no buffer behind it. `scan_en` opens every gate in shift. The locked bench
 of release 1.1 passes unchanged, a lockstep run of four bench tests finds
 every register of release 2.1 equal to release 2.0's at every clock edge,
 and the final netlist is proved equal to release 2.1's RTL. Run 14 records
-where release 2.0's power went, and run 15 the build of release 2.1.
+where release 2.0's power went, and run 15 the build of release 2.1. Run
+16 built all four releases from a clean checkout of commit e758391 with an
+empty build folder, and `make signoff SIGNOFF_FLAGS=--release` gave
+`SIGNOFF PASS` for `lca`, `lca-eco`, `lca_1600` and `lca_1600_lp` with
+nothing pending, every own check passing, and the final DEFs of releases
+1.0, 1.1 and 2.0 at md5 580c1e68, e8a191d5 and 2dd36296
+(`runs/16-release-2.1.rst`).
 
-| target | specification | measured in run 15 |
+| target | specification | measured in runs 15 and 16 |
 |---|---|---|
 | power | at most 80 mW on the bench's workload at TT, banks at 2.5 mW | 74.4 mW by sign-off, which adds the banks' Liberty power (3.6 mW); release 2.0: 99.6 mW |
 | core clock | 625 ps at SS, 0.63 V, 100 C, 5% OCV | setup +6.4 ps at SS, +92.4 at TT, +135.4 at FF; minimum period 607.7 ps at SS |
