@@ -25,7 +25,7 @@ of each clock tree.
 
 ## Release 2.1
 
-Release 2.1 is release 2.0 at lower power: the same function, cycle for
+Release 2.1 is commit e758391, release 2.0 at lower power: the same function, cycle for
 cycle at every port, at 625 ps with every limit of the grade, in release
 2.0's outline and with its pins in their places. Its RTL is release 2.0's
 with `lp/clock_gating.patch`, which clocks each register group through the
