@@ -125,30 +125,35 @@ Release 2.0's figures are those of run 13, release 2.1's those of this run.
 Power is sign-off's, split by ``scripts/register_power.py`` and by cell kind
 from the two runs' ``power/instances.tsv``.
 
-=======================================  ======================  ======================
-figure                                   release 2.0             release 2.1
-=======================================  ======================  ======================
-``power_mw`` (banks at 2.5 mW + Liberty)  99.57                   74.42
-flops                                    33.08 mW                14.77 mW
-clock tree buffers                       12.75 mW, 471 cells     6.39 mW, 305 cells
-register clock gates                     none                    2.28 mW, 534 gates
-logic                                    12.59 mW                9.83 mW
-banks' gates and Liberty power           3.65 mW                 3.65 mW
-leakage (in the figures above)           2.01 mW                 2.01 mW
-setup at SS / TT / FF                    +14.7 / +96.2 / +136.2  +6.4 / +92.4 / +135.4
-hold at SS / FF                          +18.7 / +2.6 ps         +23.9 / +7.9 ps
-minimum period at SS                     603.8 ps                607.7 ps
-placed cells                             75,907                  57,519
-cell area                                12,011 um2              10,470 um2
-utilization (sign-off / own check)       64.0% / 63.7%           59.7% / 59.3%
-SLVT share                               6.85%                   7.49%
-static drop, sign-off                    0.63%                   0.49%
-static drop, own (VDD / VSS)             0.70% / 0.71%           0.57% / 0.67%
-worst clock-pin slew at TT               27.4 ps                 50.4 ps
-per-slice worst enable / sample          +155.3 / +111.6 ps      +199.6 / +158.3 ps
-per-slice worst gate enable              none                    +161.2 ps
-chains                                   15 x 986, 1 x 982       15 x 986, 1 x 982
-=======================================  ======================  ======================
+===========================================  ======================  ======================
+figure                                       release 2.0             release 2.1
+===========================================  ======================  ======================
+``power_mw`` (banks at 2.5 mW + Liberty)     99.57                   74.42
+sign-off's groups: sequential                33.08 mW                14.77 mW
+clock                                        12.77 mW                8.70 mW
+combinational                                12.59 mW                9.83 mW
+macro (banks)                                41.13 mW                41.13 mW
+internal / switching / leakage               41.82 / 18.24 / 2.01    22.03 / 12.88 / 2.01
+by cell kind: flops                          33.08 mW                14.77 mW
+clock tree buffers                           12.75 mW, 471 cells     6.39 mW, 305 cells
+register clock gates                         none                    2.28 mW, 534 gates
+logic                                        12.59 mW                9.83 mW
+banks' gates and Liberty power               3.65 mW                 3.65 mW
+leakage (in the figures above)               2.01 mW                 2.01 mW
+setup at SS / TT / FF                        +14.7 / +96.2 / +136.2  +6.4 / +92.4 / +135.4
+hold at SS / FF                              +18.7 / +2.6 ps         +23.9 / +7.9 ps
+minimum period at SS                         603.8 ps                607.7 ps
+placed cells                                 75,907                  57,519
+cell area                                    12,011 um2              10,470 um2
+utilization (sign-off / own check)           64.0% / 63.7%           59.7% / 59.3%
+SLVT share                                   6.85%                   7.49%
+static drop, sign-off                        0.63%                   0.49%
+static drop, own (VDD / VSS)                 0.70% / 0.71%           0.57% / 0.67%
+worst clock-pin slew at TT                   27.4 ps                 50.4 ps
+per-slice worst enable / sample              +155.3 / +111.6 ps      +199.6 / +158.3 ps
+per-slice worst gate enable                  none                    +161.2 ps
+chains                                       15 x 986, 1 x 982       15 x 986, 1 x 982
+===========================================  ======================  ======================
 
 Release 2.0's own drop is that of the fixed check (run 14). The flops' power
 fell by 18.3 mW, the tree's by 6.4 mW and the logic's by 2.8 mW, and the
