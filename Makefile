@@ -16,7 +16,7 @@ export GRADE_SETTINGS OUTLINE FUNC_SDC
 
 comma := ,
 
-.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices irdrop layout-check signoff handoff handoff-timing ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices irdrop stage-power layout-check signoff handoff handoff-timing ci clean FORCE
 all: final
 
 # A stage runs again when the content of its inputs changes. Each stage keeps the md5 sums of
@@ -159,6 +159,7 @@ HANDOFF_BAD = rm -rf $(BUILD)/handoff_bad && mkdir -p $(BUILD)/handoff_bad && cp
 # Each check reads the layout and synthesis of BUILD, which it first brings up to date. Release
 # 1.1 runs them on its own build with these prerequisites empty.
 SLVT_LIMIT ?= 28
+LIMITS ?= signoff/lca.limits.toml
 SYNTH_READY ?= $(BUILD)/synth.v
 TB_DIR ?= tb
 DESIGN ?= design.json
@@ -188,8 +189,39 @@ slices: $(LAYOUT_READY)
 # netlist
 irdrop: $(LAYOUT_READY)
 	DESIGN=$(DESIGN) THREADS=$(CHECK_THREADS) WORKLOAD_SIM=$(WORKLOAD_SIM_RUN) $(STREAM) scripts/workload_activity.py $(BUILD)/activity $(BUILD)/final.v $(BUILD)/activity.tcl > $(BUILD)/activity.log 2>&1
-	LAYOUT_DEF=$(BUILD)/final.def ACTIVITY=$(BUILD)/activity.tcl OUT_DIR=$(BUILD)/irdrop $(PNR_CHECK) scripts/ir_drop.tcl > $(BUILD)/irdrop.log 2>&1; \
+	LIMITS=$(LIMITS) LAYOUT_DEF=$(BUILD)/final.def ACTIVITY=$(BUILD)/activity.tcl OUT_DIR=$(BUILD)/irdrop $(PNR_CHECK) scripts/ir_drop.tcl > $(BUILD)/irdrop.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO' $(BUILD)/irdrop.log | tail -20; exit $$status
+
+# Power by stage: the workload's power at the typical corner after placement (placement
+# wires, ideal clocks), after the tree (placement wires), on a global route of the tree's layout
+# and on the final layout with sign-off's extraction. Each stage's netlist runs the workload for
+# its own activity. A report for judging layout runs, not a check; it fails where a figure
+# can't be made.
+STAGE_SPEF ?= build/signoff/lca/parasitics/TT.spef
+STAGE_POWER := $(BUILD)/stage_power
+stage_power_run = STAGE=$(1) LAYOUT_DEF=$(BUILD)/$(2).def ACTIVITY=$(STAGE_POWER)/$(3).tcl PARASITICS=$(4) SPEF=$(5) \
+  LIMITS=$(LIMITS) OUT_DIR=$(STAGE_POWER)/$(1) FIGURES=$(STAGE_POWER)/figures.txt \
+  $(PNR_CHECK) -log $(STAGE_POWER)/$(1).log scripts/stage_power.tcl > /dev/null \
+  || { echo "FAIL power at $(1), see $(STAGE_POWER)/$(1).log"; exit 1; }
+stage-power: $(LAYOUT_READY)
+	@test -f $(STAGE_SPEF) -a $(STAGE_SPEF) -nt $(BUILD)/final.def || { echo "FAIL no extraction of the final layout at $(STAGE_SPEF)"; exit 1; }
+	@rm -rf $(STAGE_POWER) && mkdir -p $(STAGE_POWER)
+	@for stage in place cts; do \
+	  LAYOUT_DEF=$(BUILD)/$$stage.def NETLIST=$(STAGE_POWER)/$$stage.v $(PNR_CHECK) -log $(STAGE_POWER)/$$stage.netlist.log scripts/stage_netlist.tcl > /dev/null \
+	    || { echo "FAIL netlist of $$stage, see $(STAGE_POWER)/$$stage.netlist.log"; exit 1; }; \
+	done
+	@cp $(BUILD)/final.v $(STAGE_POWER)/final.v
+	@for stage in place cts final; do \
+	  DESIGN=$(DESIGN) THREADS=$(CHECK_THREADS) WORKLOAD_SIM=$(WORKLOAD_SIM_RUN) $(STREAM) scripts/workload_activity.py $(STAGE_POWER)/$$stage.activity $(STAGE_POWER)/$$stage.v $(STAGE_POWER)/$$stage.tcl > $(STAGE_POWER)/$$stage.activity.log 2>&1 \
+	    || { echo "FAIL workload on the $$stage netlist, see $(STAGE_POWER)/$$stage.activity.log"; exit 1; }; \
+	done
+	@$(call stage_power_run,place,place,place,placement,)
+	@$(call stage_power_run,cts,cts,cts,placement,)
+	@$(call stage_power_run,global_route,cts,cts,global_route,)
+	@$(call stage_power_run,final,final,final,,$(STAGE_SPEF))
+	@printf "%-13s %8s %8s %8s %8s %8s %7s  %s\n" stage "mW" banks clock flops logic cells wires; \
+	  awk -F'\t' '{ printf "%-13s %8s %8s %8s %8s %8s %7s  %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8 }' $(STAGE_POWER)/figures.txt \
+	  | tee $(BUILD)/stage_power.txt
 
 layout-check: $(LAYOUT_READY)
 	LAYOUT_DEF=$(BUILD)/final.def STAGE=route LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl
@@ -376,7 +408,7 @@ endef
 $(eval $(call grade_stamp,src,$(RTL) $(wildcard tb/*) $(GRADE_PATCHES)))
 $(eval $(call grade_stamp,outline,$(ECO)/final.odb flow/released_outline.tcl,$(ECO)/final.def))
 
-.PHONY: grade-src grade-outline grade-synth grade-place grade-cts grade-route grade-final grade-check grade-handoff
+.PHONY: grade-src grade-outline grade-synth grade-place grade-cts grade-route grade-final grade-check grade-handoff grade-stage-power
 grade-src: $(GRADE_SRC)/applied
 $(GRADE_SRC)/applied: $(GRADE)/src.sums
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) && cp -r rtl tb $(GRADE_SRC)/
@@ -408,6 +440,7 @@ grade-final: grade-src grade-outline
 
 # Checks beside sign-off and hand-off views of the grade run the rules above on its build
 GRADE_CHECK = $(GRADE_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(GRADE_SIGNOFF)/parasitics/SS.spef \
+  LIMITS=signoff/lca_1600.limits.toml STAGE_SPEF=$(GRADE_SIGNOFF)/parasitics/TT.spef \
   HANDOFF_SPEF=$(GRADE_SIGNOFF)/parasitics SIGNOFF_REPORT=$(GRADE_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_1600.rst
 
 grade-check: grade-final
@@ -415,6 +448,9 @@ grade-check: grade-final
 
 grade-handoff: grade-final
 	$(GRADE_CHECK) handoff
+
+grade-stage-power: grade-final
+	$(GRADE_CHECK) stage-power
 
 # RELEASE 2.1
 # The grade with its register groups clocked only when they load. Its sources are the grade's
@@ -436,7 +472,7 @@ endef
 $(eval $(call lp_stamp,src,$(RTL) $(wildcard tb/*) $(LP_PATCHES)))
 $(eval $(call lp_stamp,outline,$(GRADE)/final.odb flow/released_outline.tcl,$(GRADE)/final.def))
 
-.PHONY: lp-src lp-outline lp-synth lp-place lp-cts lp-route lp-eco lp-final lp-check lp-handoff lp-lockstep
+.PHONY: lp-src lp-outline lp-synth lp-place lp-cts lp-route lp-eco lp-final lp-check lp-handoff lp-stage-power lp-lockstep
 lp-src: $(LP_SRC)/applied
 $(LP_SRC)/applied: $(LP)/src.sums
 	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && cp -r rtl tb $(LP_SRC)/
@@ -470,6 +506,7 @@ lp-final: lp-src lp-outline
 	$(LP_MAKE) final
 
 LP_CHECK = $(LP_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(LP_SIGNOFF)/parasitics/SS.spef \
+  LIMITS=signoff/lca_1600_lp.limits.toml STAGE_SPEF=$(LP_SIGNOFF)/parasitics/TT.spef \
   HANDOFF_SPEF=$(LP_SIGNOFF)/parasitics SIGNOFF_REPORT=$(LP_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_lp.rst
 
 
@@ -479,6 +516,9 @@ lp-check: lp-final
 
 lp-handoff: lp-final
 	$(LP_CHECK) handoff
+
+lp-stage-power: lp-final
+	$(LP_CHECK) stage-power
 
 # Every register of release 2.1 against release 2.0's, cycle by cycle, in four bench tests. A
 # gate that opens when release 2.0 held its register can leave every port as it was.
