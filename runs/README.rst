@@ -180,3 +180,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 57,519
      - 10,470
+   * - 17 power by stage of releases 2.0 and 2.1 (no new layout)
+     - 15
+     - report on the released builds
+     - +6.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 57,519
+     - 10,470

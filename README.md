@@ -76,6 +76,11 @@ The power splits as follows (sign-off's per-instance power, run 13 and run
 What changes for the chip, its timing models and clock latencies, and the
 gates' behaviour in test, is in `doc/integration.rst`, Release 2.1.
 
+Run 17 reads the same power at each stage of both builds. The flops' saving
+is in place at placement (33.1 to 14.9 mW), the tree adds 13.2 mW in
+release 2.0 and 7.0 mW in release 2.1, and global routing moves the total by
+0.2 mW at most.
+
 What stays open in release 2.1, with its reason:
 
 - Three mutants of sign-off's draw survive, listed in `tb/pending`. Two
@@ -291,6 +296,7 @@ in `signoff/lca_common.toml`.
 | `make grade-handoff` | the hand-off views of release 2.0 in `build/lca_1600/handoff`, timed against its sign-off |
 | `make lp-final` | release 2.1: the copy of release 2.0's sources with `lp/clock_gating.patch` in `build/lca_1600_lp/src`, release 2.0's outline and pins, synthesis and the whole flow to the final layout, GDS and picture in `build/lca_1600_lp` |
 | `make lp-lockstep` | every register of release 2.1 against release 2.0's at every clock edge, in the bench tests workload, gates, reset and drain |
+| `make lp-stage-power`, `make grade-stage-power` | the workload's power at TT after placement, after the tree, at global route and on the final layout of release 2.1 or 2.0, each stage with its own netlist's activity (`runs/17-power-by-stage.rst`); it reads sign-off's extraction for the final row |
 | `make lp-handoff` | the hand-off views of release 2.1 in `build/lca_1600_lp/handoff`, timed against its sign-off |
 | `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`) and release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep`) |
 | `make ci` | the landing checks; `.ci/run` calls it |
