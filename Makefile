@@ -110,6 +110,7 @@ handoff: $(if $(LAYOUT_READY),final) $(HANDOFF)/lca_ff.lib
 	done
 	@$(HANDOFF_TIMING)
 	@$(HANDOFF_BAD)
+	@$(HANDOFF_CLOCKS_BAD)
 
 # The FF model stands for all views, and a failure in the steps after it removes it again.
 $(HANDOFF)/lca_ff.lib: $(BUILD)/handoff.sums
@@ -132,6 +133,9 @@ $(HANDOFF)/lca_ff.lib: $(BUILD)/handoff.sums
 # at other constraints.
 HANDOFF_SDC_DIR ?= $(HANDOFF)
 HANDOFF_TIMING_LOGS ?= $(BUILD)
+# The same constraints must also clock every register in OpenSTA, which a top may time in.
+OPEN_STA := sta -no_init -exit
+HANDOFF_CLOCKS = SDC=$$sdc MODE=$$mode CORNER=$$corner VIEWS=$(HANDOFF) $(OPEN_STA) scripts/handoff_clocks.tcl
 HANDOFF_TIMING = $(SIGNOFF_OF_LAYOUT); \
   mkdir -p $(HANDOFF_TIMING_LOGS); failed=0; \
   for mode in func shift; do for corner in SS FF; do \
@@ -140,10 +144,22 @@ HANDOFF_TIMING = $(SIGNOFF_OF_LAYOUT); \
       $(PNR_CHECK) -log $$run.log scripts/handoff_timing.tcl > $$run.out 2>&1; \
     status=$$?; grep '^PASS\|^FAIL' $$run.out; \
     if [ $$status != 0 ]; then failed=1; grep -q '^FAIL' $$run.out || echo "FAIL $$mode $$corner: the session stopped, see $$run.log"; fi; \
+    sdc=$(HANDOFF_SDC_DIR)/lca_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc; $(HANDOFF_CLOCKS) > $$run.clocks 2>&1; \
+    status=$$?; grep '^PASS\|^FAIL' $$run.clocks; \
+    if [ $$status != 0 ]; then failed=1; grep -q '^FAIL' $$run.clocks || echo "FAIL $$mode $$corner clocks: the session stopped, see $$run.clocks"; fi; \
   done; done; exit $$failed
 
 handoff-timing:
 	@$(HANDOFF_TIMING)
+
+# The clock check must fail on shift constraints that hold scan_en and test_mode at the ports.
+HANDOFF_CLOCKS_BAD = rm -rf $(BUILD)/handoff_bad_clocks && mkdir -p $(BUILD)/handoff_bad_clocks \
+  && cp $(HANDOFF)/lca_shift_ff.sdc $(BUILD)/handoff_bad_clocks/ \
+  && printf 'set_case_analysis 1 [get_ports {scan_en}]\nset_case_analysis 1 [get_ports {test_mode}]\n' >> $(BUILD)/handoff_bad_clocks/lca_shift_ff.sdc \
+  && sdc=$(BUILD)/handoff_bad_clocks/lca_shift_ff.sdc && mode=shift && corner=FF && ! $(HANDOFF_CLOCKS) > $(BUILD)/handoff_bad_clocks/out.txt 2>&1 \
+  && grep '^FAIL shift FF clocks: [1-9]' $(BUILD)/handoff_bad_clocks/out.txt \
+  && echo "PASS the clock check fails on shift constraints that hold scan_en and test_mode at the ports" \
+  || { echo "FAIL the clock check passed shift constraints that hold scan_en and test_mode at the ports"; exit 1; }
 
 # The comparison must fail on constraints that lack the out_ready input delay at FF, where that
 # port starts the worst setup path of function mode.

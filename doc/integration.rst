@@ -113,6 +113,17 @@ Scan shift has no model. It is timed flat, with the netlist, the SPEF and
 ``lca_shift_ss.sdc`` or ``lca_shift_ff.sdc``, and the same files serve flat
 timing of the function ports where a margin of a few ps matters.
 
+The shift files hold ``scan_en`` and ``test_mode`` at the loads of their
+buffer trees (the scan flops' SE pins and the reset bypass), not at the
+ports, and give both ports the shift input budget. The clock gates' test
+enables stay free. OpenSTA passes no rising edge through an ICG whose SE pin
+is held at 1, so with the ports held it leaves every register behind a
+gate untimed in shift: the banks in every release, and 13,196 registers and
+banks in release 2.1. ``make handoff`` checks in OpenSTA that every register
+clock pin sees a rising edge under each of the four files, and that the
+check fails on shift files that hold the ports. Files written before run 18
+hold the ports.
+
 Ports
 -----
 

@@ -190,3 +190,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 57,519
      - 10,470
+   * - 18 hand-off shift files for OpenSTA, releases 1.0 to 2.1 (no new layout)
+     - 15
+     - hand-off views of the released layouts
+     - +6.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 57,519
+     - 10,470

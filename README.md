@@ -59,7 +59,7 @@ nothing pending, every own check passing, and the final DEFs of releases
 | DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router violations |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 |
 | placed cells, utilization | | 57,519 cells; 59.7% by sign-off's count, 59.3% by the own layout check, which leaves the tap cells out |
-| hand-off views | usable outside the repository | the set of release 2.0, timed within 1.0 ps of sign-off |
+| hand-off views | usable outside the repository | the set of release 2.0, timed within 1.0 ps of sign-off; every register clocked in OpenSTA under all four constraint files (run 18) |
 
 The power splits as follows (sign-off's per-instance power, run 13 and run
 15, in mW; the banks' 37.5 mW of the specification come on top):
@@ -80,6 +80,13 @@ Run 17 reads the same power at each stage of both builds. The flops' saving
 is in place at placement (33.1 to 14.9 mW), the tree adds 13.2 mW in
 release 2.0 and 7.0 mW in release 2.1, and global routing moves the total by
 0.2 mW at most.
+
+Run 18 rewrote the shift constraints of the hand-off views of every
+release. Held at the ports, `scan_en` and `test_mode` left 13,196 registers
+and banks of release 2.1 without a clock edge in OpenSTA, which passes no
+rising edge through a clock gate whose test enable is held at 1. The files
+now hold the loads of the two ports instead, and `make handoff` checks in
+OpenSTA that every register is clocked.
 
 What stays open in release 2.1, with its reason:
 
