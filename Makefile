@@ -260,6 +260,7 @@ signoff: final eco-final grade-final lp-final
 	$(SIGNOFF) run signoff/lca_1600_lp.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; \
 	$(MAKE) --no-print-directory lp-lockstep || { echo "FAIL release 2.1 lp-lockstep"; failed=1; }; \
+	$(MAKE) --no-print-directory lp-rtl-equiv || { echo "FAIL release 2.1 lp-rtl-equiv"; failed=1; }; \
 	exit $$failed
 
 # LANDING CHECKS
@@ -316,7 +317,7 @@ ci:
 	$(call ci_function,eco_function,signoff/lca_eco.toml) & \
 	$(call ci_function,grade_function,signoff/lca_1600.toml) & \
 	$(call ci_function,lp_function,signoff/lca_1600_lp.toml) & \
-	( $(call ci_test,lp_lockstep,$(MAKE) lp-lockstep) ) > $(CI)/lp_lockstep.status 2>&1 & \
+	( $(call ci_test,lp_lockstep,$(MAKE) lp-lockstep); $(call ci_test,lp_rtl_equiv,$(LP_RTL_EQUIV_RUN)) ) > $(CI)/lp_lockstep.status 2>&1 & \
 	$(call ci_test,route,$(call route_misses,route,$(BUILD)/route_figures.txt,lca)); \
 	$(call ci_test,early,$(call signoff_partial,--early $(BUILD)/place.def,ci-early)); \
 	$(call ci_test,layout,$(call check_layout,$(BUILD)/floorplan.def,floorplan) && $(call check_layout,$(BUILD)/place.def,place)); \
@@ -488,7 +489,7 @@ endef
 $(eval $(call lp_stamp,src,$(RTL) $(wildcard tb/*) $(LP_PATCHES)))
 $(eval $(call lp_stamp,outline,$(GRADE)/final.odb flow/released_outline.tcl,$(GRADE)/final.def))
 
-.PHONY: lp-src lp-outline lp-synth lp-place lp-cts lp-route lp-eco lp-final lp-check lp-handoff lp-stage-power lp-lockstep
+.PHONY: lp-src lp-outline lp-synth lp-place lp-cts lp-route lp-eco lp-final lp-check lp-handoff lp-stage-power lp-lockstep lp-rtl-equiv
 lp-src: $(LP_SRC)/applied
 $(LP_SRC)/applied: $(LP)/src.sums
 	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && cp -r rtl tb $(LP_SRC)/
@@ -528,7 +529,8 @@ LP_CHECK = $(LP_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(LP_SIGNOFF)/paras
 
 lp-check: lp-final
 	@failed=0; for check in $(OWN_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; \
-	$(MAKE) --no-print-directory lp-lockstep || { echo "FAIL release 2.1 lp-lockstep"; failed=1; }; exit $$failed
+	$(MAKE) --no-print-directory lp-lockstep || { echo "FAIL release 2.1 lp-lockstep"; failed=1; }; \
+	$(MAKE) --no-print-directory lp-rtl-equiv || { echo "FAIL release 2.1 lp-rtl-equiv"; failed=1; }; exit $$failed
 
 lp-handoff: lp-final
 	$(LP_CHECK) handoff
@@ -540,6 +542,24 @@ lp-stage-power: lp-final
 # gate that opens when release 2.0 held its register can leave every port as it was.
 lp-lockstep: grade-src lp-src
 	THREADS=$(CHECK_THREADS) $(LOCKSTEP_RUN) $(LP)/lockstep $(GRADE_SRC) $(LP_SRC) workload:1 gates:2 reset:9 drain:12
+
+# Release 2.1's RTL proved equal to release 2.0's at every port by the open tools, in function
+# mode from the all-zero state, with each clock gate read as its clock enable. The proof must
+# also fail on a copy whose slices open the entry gate on the wrong cycles.
+LP_RTL_EQUIV := $(LP)/rtl_equiv
+LP_RTL_EQUIV_RUN = rm -rf $(LP_RTL_EQUIV) && mkdir -p $(LP_RTL_EQUIV) \
+  && { scripts/rtl_equiv/run.sh $(GRADE_SRC)/rtl $(LP_SRC)/rtl $(LP_RTL_EQUIV)/proof | tee $(LP_RTL_EQUIV)/proof.txt; \
+       test $${PIPESTATUS[0]} = 0; } \
+  && cp -r $(LP_SRC)/rtl $(LP_RTL_EQUIV)/bad_rtl \
+  && sed -i 's/^    \.enable      (upd_valid),$$/    .enable      (!upd_valid),/' $(LP_RTL_EQUIV)/bad_rtl/lca_slice.sv \
+  && [ $$(diff $(LP_SRC)/rtl/lca_slice.sv $(LP_RTL_EQUIV)/bad_rtl/lca_slice.sv | grep -c '^>') = 1 ] \
+  && { ! scripts/rtl_equiv/run.sh $(GRADE_SRC)/rtl $(LP_RTL_EQUIV)/bad_rtl $(LP_RTL_EQUIV)/bad > $(LP_RTL_EQUIV)/bad.txt 2>&1; } \
+  && grep -q 'counterexample' $(LP_RTL_EQUIV)/bad.txt \
+  && echo "PASS the proof fails on a copy with the slices' entry gate enable inverted" \
+  || { echo "FAIL release 2.1's RTL against release 2.0's, see $(LP_RTL_EQUIV)"; exit 1; }
+lp-rtl-equiv: SHELL := /bin/bash
+lp-rtl-equiv: grade-src lp-src
+	@$(LP_RTL_EQUIV_RUN)
 endif
 
 clean:
