@@ -438,7 +438,9 @@ rows below keep the faults, with the figures of run 15.
      - A lockstep check runs four bench tests on release 2.0's and release
        2.1's RTL and compares all 15,776 register bits at every edge. It
        fails a copy with the ``s3`` product gate held open (reset test,
-       cycle 19,498) while the bench passes that copy.
+       cycle 19,498) while the bench passes that copy. The proof of
+       release 2.1's RTL against release 2.0's (run 19) compares ports
+       only, so it does not replace this check.
      - ``make lp-lockstep``
    * - L4
      - The specification said that ``test_mode`` opens the clock gates; in

@@ -200,3 +200,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 57,519
      - 10,470
+   * - 19 release 2.1's RTL proved equal to release 2.0's (no new layout)
+     - 15
+     - proof of the RTL
+     - +6.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 57,519
+     - 10,470

@@ -34,6 +34,7 @@ flops hold 13,181 of the 15,776 flops, and each gate drives its flops with
 no buffer behind it. `scan_en` opens every gate in shift. The locked bench
 of release 1.1 passes unchanged, a lockstep run of four bench tests finds
 every register of release 2.1 equal to release 2.0's at every clock edge,
+release 2.1's RTL is proved equal to release 2.0's at every port (run 19),
 and the final netlist is proved equal to release 2.1's RTL. Run 14 records
 where release 2.0's power went, and run 15 the build of release 2.1. Run
 16 built all four releases from a clean checkout of commit e758391 with an
@@ -96,11 +97,12 @@ What stays open in release 2.1, with its reason:
   overwrites). The third, the written bit of channel 0 gate 48 stuck at 0,
   shows only with more than 48 gates and two shots on channel 0, which the
   locked bench never sets up.
-- Release 2.1's RTL is not proved equal to release 2.0's. The equivalence
-  tool, with clock gates read as enables and both resets named, paired no
-  register across the renamed arrays and ended undecided after 2,400 s
-  (run 15). The lockstep comparison of all registers in four bench tests
-  stands in for the proof.
+- Release 2.1's RTL is proved equal to release 2.0's at every port only in
+  function mode, from the all-zero state, and with each clock gate read as
+  its clock enable (`make lp-rtl-equiv`, run 19). The equivalence tool
+  ended undecided on the pair (run 15), so Yosys and its ABC make the proof.
+  The lockstep comparison of all registers in four bench tests covers what
+  ports do not show.
 - Setup at SS has 6.4 ps of margin, against 14.7 ps in release 2.0; the
   worst path is again the `out_ready` port path.
 
@@ -304,8 +306,9 @@ in `signoff/lca_common.toml`.
 | `make lp-final` | release 2.1: the copy of release 2.0's sources with `lp/clock_gating.patch` in `build/lca_1600_lp/src`, release 2.0's outline and pins, synthesis and the whole flow to the final layout, GDS and picture in `build/lca_1600_lp` |
 | `make lp-lockstep` | every register of release 2.1 against release 2.0's at every clock edge, in the bench tests workload, gates, reset and drain |
 | `make lp-stage-power`, `make grade-stage-power` | the workload's power at TT after placement, after the tree, at global route and on the final layout of release 2.1 or 2.0, each stage with its own netlist's activity (`runs/17-power-by-stage.rst`); it reads sign-off's extraction for the final row |
+| `make lp-rtl-equiv` | release 2.1's RTL proved equal to release 2.0's at every port in function mode, unit by unit and whole, by Yosys and its ABC; the proof must fail on a copy with one gate enable inverted |
 | `make lp-handoff` | the hand-off views of release 2.1 in `build/lca_1600_lp/handoff`, timed against its sign-off |
-| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`) and release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep`) |
+| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`) and release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep` and `make lp-rtl-equiv`) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
 The test command is `bash .ci/run`. It runs the function checks of the
@@ -316,9 +319,10 @@ unknown-state run, the SLVT share and the scan shift, then release 1.1's
 function checks, its ECO through routing and the equivalence of its final
 netlist, then release 2.0's and release 2.1's flows through detailed
 routing and the equivalence of their final netlists. The function checks of
-all four releases and release 2.1's lockstep check run beside the layout
-tests, two cores each, and report at the end. The run ends with a line
-`N passed, M failed`.
+all four releases, release 2.1's lockstep check and then the proof of its
+RTL against release 2.0's run beside the layout tests, two cores each, and
+report at the end. `.ci/run` first fails by name where the disk has less
+than 15 GB free. The run ends with a line `N passed, M failed`.
 
 Release 1.0 is rebuilt by `make final` on any later commit, since what its
 RTL and scripts build stays unchanged, or from its own commit 496abb2.
