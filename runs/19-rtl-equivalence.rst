@@ -68,6 +68,10 @@ target took 3 min 51 s at two processes. The ring and the reset
 synchronizer hold the other 483 flop bits of release 2.1, unchanged from
 release 2.0.
 
+The landing checks of commit 0fb2b0b, on a clean clone with an empty HOME,
+ran it beside the layout tests and printed "21 passed, 0 failed" after
+22 minutes, beside a release run of all four builds.
+
 The proof fails as it should. With the enable of the slices' entry gate
 inverted (one line), every slice ends in a counterexample in the first
 frame, and the whole block is not run. A copy with the ``written`` gate of
