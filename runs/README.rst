@@ -210,3 +210,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 57,519
      - 10,470
+   * - 20 releases 1.0 to 2.1 rebuilt at e072a42, clean checkout (figures of 2.1)
+     - 15
+     - SIGNOFF PASS lca, lca-eco, lca_1600 and lca_1600_lp (release)
+     - +6.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 57,519
+     - 10,470
