@@ -42,7 +42,8 @@ empty build folder, and `make signoff SIGNOFF_FLAGS=--release` gave
 `SIGNOFF PASS` for `lca`, `lca-eco`, `lca_1600` and `lca_1600_lp` with
 nothing pending, every own check passing, and the final DEFs of releases
 1.0, 1.1 and 2.0 at md5 580c1e68, e8a191d5 and 2dd36296
-(`runs/16-release-2.1.rst`).
+(`runs/16-release-2.1.rst`). Run 20 did the same from a clean checkout of
+commit e072a42, with the same four DEFs and figures.
 
 | target | specification | measured in runs 15 and 16 |
 |---|---|---|
