@@ -491,3 +491,128 @@ rows below keep the faults, with the figures of run 15.
      - The per-slice report now gives the worst path into every gate enable
        pin of each slice, and a last row for the gates outside the slices.
      - per-slice report
+
+Release 3.0
+-----------
+
+The plan of release 3.0 (plan, Release 3.0: compact strip) was reviewed by
+one reviewer who had only the specification, the locked limits and the
+plan's section. The cases were the broadcast's track count at the band's
+narrowest point, the west pins' pitch in the shorter span, the density of
+the slice regions against release 2.1's, the far slice's enable and sample
+paths at SS, the static drop at the banks' feeds, and a metal-only fix that
+needs a flop and two gates in the far slice. The outline and die area, the
+utilization, the region arithmetic, the track counts, the pin counts, the
+spare cells' count and area, the flop total and the chains' length were
+confirmed. The rows below keep the faults, with the runs that answer them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - A metal-only fix with a flop and two gates in slice 14: the plan
+       named no clock source for the flop, did not say how the don't-touch
+       marks are released, how much is routed again, or what a used spare
+       flop is in shift. The groups have no tie-high cell.
+     - major
+     - The plan now gives the procedure: the clock from the leaf net of the
+       nearest ungated register (``s0_*``), the marks cleared for the cells
+       used, only the changed nets' wires destroyed and routed again with
+       every cell in place, and the slew, timing and equivalence checks
+       after it. A used spare flop is a non-scan flop that loads D in shift
+       too, and a constant 1 takes a spare inverter. No spare clock gate was
+       added, since a fix taps a leaf net either way. No trial fix has been
+       run on the layout.
+     - plan; integration notes; not run
+   * - C2
+     - The verification list missed chain lengths and spare flops in chains,
+       the pins' x positions, power on the workload, hold in shift, the
+       corner of the per-slice report, and how equivalence treats spare
+       flops.
+     - moderate
+     - The list now names each. The chain trace fails on a spare flop in a
+       chain, and the layout check compares every pin shape with the outline
+       derived from release 2.1's layout. Equivalence of run 21's layout
+       passed with the spare flops in it.
+     - layout check; scan trace; sign-off; equivalence
+   * - C3
+     - The region arithmetic counted the strip over the centre column twice
+       (46%, not 44%), called a 4 um strip three rows (it is 15), put region
+       edges off the rows, and did not give the centre column's own density
+       (68% of 3,159 um2 against release 2.1's 57%).
+     - moderate
+     - Corrected in the plan; the strip is 4.05 um, 15 whole rows. Run 21
+       compared strips of 4.05, 8.1, 12 and 12.15 um at global route and
+       read the channels' density.
+     - run 21
+   * - C4
+     - With regions as fences, a spare group placed at the centre of its
+       slice would be pushed out, and so would repair and tree buffers.
+     - moderate
+     - No change needed: the placement script removes the regions after
+       global placement and before the spare cells, repair and the tree, as
+       the plan now says. Every spare group of run 21 lies inside the box of
+       the registers it serves.
+     - layout check (``spare_places``)
+   * - C5
+     - The far slices' enable and sample paths were not analysed, and
+       release 2.1's per-slice figures were not quoted.
+     - moderate
+     - The plan now quotes release 2.1's worst rows (+199.6, +158.3 and
+       +161.2 ps at SS) and what the lower strip changes for them. No change
+       to the broadcast's layers or registers was made ahead of a figure.
+     - per-slice report
+   * - C6
+     - The ``out_ready`` remedies were written as ECOs on a new build, the
+       hold buffer's removal was judged at FF only, and the column's higher
+       density was ignored.
+     - moderate
+     - The remedies are now build settings, and the buffer goes only where
+       hold keeps its margin at SS and FF in both modes. None was needed in
+       run 21.
+     - sign-off timing
+   * - C7
+     - The static drop reasoning had the current a strap carries rising by
+       15%. The vertical straps keep their count and pitch and get shorter,
+       so the drop should not rise.
+     - minor
+     - Reasoning corrected in the plan. The conclusion, well under 2%, stood.
+     - sign-off; own static drop
+   * - C8
+     - The 42.1 um reach came from probe A's 12 um strip and was measured to
+       the tie cell; taller regions would leave little margin to 50 um.
+     - minor
+     - With the 15-row strip the sums in the channels lay 54.1 um from
+       their slice's group and the check failed. Each pair's channel now
+       has a group of its own, and the worst register is 38.8 um away.
+     - layout check (``spare_reach``), run 21
+   * - C9
+     - The cell count used for the spares' share was not the limits file's
+       figure, the leakage was estimated rather than read, and RVT spares
+       may be slow for a fix on a critical path.
+     - minor
+     - The share is given against the placed cells and the limits file's
+       ceiling is named. Leakage is read from sign-off's power report. The
+       spares stay RVT for leakage. A threshold swap changes base layers,
+       so it is no metal-only fix, and the integration notes say so.
+     - sign-off power
+   * - C10
+     - The west pins' scale factor was given as 0.671; the script maps 44.08
+       to 83.24 um onto 44.08 to 70.28 um, a factor 0.669.
+     - minor
+     - Corrected. The layout check compares every pin shape and the order
+       on each side with the derived outline.
+     - layout check (``pin_places``, ``pin_order``)
+   * - C11
+     - The track count left out the via stacks on M4 and the extra M6
+       tracks over the banks.
+     - minor
+     - Added to the plan. Tracks are not the limit; run 21's global routes
+       overflowed only at the banks' lowest pins in the channels.
+     - run 21

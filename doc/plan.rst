@@ -1068,3 +1068,252 @@ Gates of more than 16 flops take ICGx8DC, after ICGx5 gates of 24 flops
 missed the clock-pin slew, and the placement density of release 2.1 is
 0.64, since the gated netlist is a tenth smaller. Run 15 gives the figures
 that replaced the estimates of the table above.
+
+Release 3.0: compact strip
+--------------------------
+
+Release 3.0 is release 2.1 in a lower strip: the same function, cycle for
+cycle at every port, at 625 ps with every limit of the grade and at most
+80 mW on the bench's workload at TT, in release 2.1's width and at most 264
+rows, so that the chip takes back 15% of the block's area for the blocks
+beside it. It is a new implementation from synthesis on, from release 2.1's
+sources, and the first release with spare cells for fixes in the metal layers
+alone. Its limits are ``signoff/lca_compact.limits.toml``: those of release
+2.1 with a die of at most 30,000 um2 in place of the fixed outline. The
+figures of release 2.1 below are those of run 15 and its sign-off in run 16.
+The section was written after one probe of the floorplan and placement
+(run 21, probe A), which showed that the outline builds and the spare groups
+place; its figures are marked as such. The section as it stands includes the changes
+that the review (design review, Release 3.0) and run 21 called for; the
+last paragraph lists them.
+
+Outline. Release 2.1's 7,783 sites of 0.054 um (420.282 um) and 264 rows of
+0.27 um (71.28 um); the core fills the die, 29,957.7 um2 against 35,404.6
+um2 (-15.4%) and the limit of 30,000.
+
+==========================================  ============  ============
+figure                                      release 2.1   release 3.0
+==========================================  ============  ============
+rows x sites                                312 x 7,783   264 x 7,783
+die = core, um                              420.28 x      420.28 x
+                                            84.24         71.28
+die area, um2                               35,404.6      29,957.7
+aspect                                      4.99:1        5.90:1
+cells at scan-flop size + banks, um2        9,769.4 +     the same
+                                            10,533.6
+utilization at the floorplan                57.3%         67.8%
+routed cell area with banks, um2            20,845        about 20,900
+                                                          with spares
+utilization routed                          58.9%         about 70%
+band north of the banks                     41.16 um      28.20 um
+==========================================  ============  ============
+
+The bank row, its pairs, the 13.77 um channels, the keep-outs between pairs
+and the 44.32 um centre column from 196.84 to 241.16 um keep their places,
+since they follow from the width alone. Only the band north of the banks
+shrinks: 71.28 less the 42 um bank and its 1.08 um top halo leaves 28.20 um,
+104 rows.
+
+What the band must hold. Each slice's capture, taps, multiply and accumulate
+logic sits above its bank and in its pair's channel. Release 2.1's slices
+take 553 to 562 um2 each at placement (slice 0, which builds only I, 290;
+slice 14, 527), so a pair takes about 1,110 um2. A pair's region is the
+column above its banks (49.21 um: two banks, two back halos and the channel)
+from the top halo to ``region_top_band`` below the north edge, and the
+channel's 11.77 x 43.08 um = 507 um2 below it:
+
+==================  ==========================  ===========  ==========
+band kept free      region of a pair, um2       slices'      north strip
+at the north edge                               density      um2
+==================  ==========================  ===========  ==========
+release 2.1, 12 um  49.21 x 29.16 + 507 = 1,942  57%          5,043
+12 um               49.21 x 16.20 + 507 = 1,304  85%          5,043
+6 um                49.21 x 22.20 + 507 = 1,599  69%          2,522
+4 um                49.21 x 24.20 + 507 = 1,698  65%          1,681
+==================  ==========================  ===========  ==========
+
+The placer treats a region as a fence, and the placement density is 0.64,
+so a region above 64% cannot spread to the target. Everything outside the
+slices goes to the centre column (44.32 x 71.28 = 3,159 um2) and the north
+strip: ``lca_input`` 227, ``lca_seq`` 214, ``lca_ofifo`` 553, ``lca_ring``
+199, the port and repair buffers 940 um2, in all about 2,140 um2 at
+placement. A 4 um strip adds 376 x 4 = 1,504 um2 outside the column, so
+those cells fill 46% of 4,663 um2, and the slices 65%. The cells of the
+centre units need the column itself, where they would fill 68% alone
+(release 2.1: 57% of 3,733 um2). The plan takes 4.05 um, 15 whole rows: the
+slices 8 points above release 2.1's 57%, the strip 15 rows high over the
+full length, which is enough for the broadcast's buffers, one about every
+50 um and bit. Probe A placed with the 12 um strip and reached an overflow
+of 0.098 with the slices at 85%. Run 21 compares the strips at global
+route.
+
+The broadcast. It leaves ``lca_input`` at the north end of the centre column
+as 23 bits (``bc_adv``, ``bc_channel``, 16 bits of ``bc_sample``,
+``bc_shot_start``, ``bc_in_gate``, ``bc_gate_first``, ``bc_gate_last``),
+east and west. At the edge between two pairs the band also carries the 64
+tap bits from slice 2j+1 to 2j+2, the 64 bits of the result chain, the 11
+bits of the update bus, and the scan, reset and mode nets, about 175 nets.
+The narrowest point is the 2 um keep-out between two pairs' back halos,
+where the banks block M1 to M4 up to 42 um and the band is 28.2 um high:
+
+=====  =================  ============  ===============  ================
+layer  pitch, um          tracks in     less supply and  left
+                          28.2 um       25% adjustment
+=====  =================  ============  ===============  ================
+M2     0.27 / 7 a row     731           rails, pin       none counted for
+                                        access           long wires
+M4     0.048              587           no straps        440
+M6     0.064              440           0.288 um pairs   280
+                                        every 5.4 um
+=====  =================  ============  ===============  ================
+
+720 tracks against about 175 nets, 24%, before M6 over the banks, where the
+banks block nothing above M4. Release 2.1's band had 1.46 times the tracks
+for the same nets. On M4 the via stacks from the rails to the M5 straps take
+about one track in five more, and M6 over the banks adds about 1.5 times the
+band's M6 tracks, so the broadcast is not limited by tracks but by the
+density of the cells beside it.
+
+Pins. The same ports on the same edges in the same order. The 55 north pins
+keep their shapes and x positions and move down with the north edge, and the
+143 south pins keep theirs. The 41 west pins and ``ring_out`` on the east
+keep their order from south to north. Release 2.1 spreads them from 44.17 to
+83.05 um; release 3.0 maps each height linearly from 44.08 to 83.24 um
+into 44.08 to 70.28 um (a factor 0.669), on the nearest M4 track and at least two tracks (96 nm) above
+the pin below it, then caps them from the top down at the span's end. The
+closest pins stand 96 nm apart, centre to centre, as the nine ``scan_in``
+pins at the south end already did in release 2.1. The straps that end on
+the side edges are on M6, and the rails on M1 and M2, none on the pins'
+M4, so the side pins need no strap keep-outs; they keep 1 um clear of the
+banks' top halo and of the north edge, as before. The north and south pins
+keep release 2.1's places, which keep clear of each M5 strap pair's end.
+``flow/compact_outline.tcl`` writes the pins from release 2.1's final
+layout.
+
+Supply grid. The grid keeps its layers and pitches (M5 pairs at 2.7 um, M6
+at 5.4, M7 at 10.8, the M8/M9 mesh at 10.8 um, the banks' M5 straps at 4.32
+um) and pdngen fills the lower core with them, with the M6 and M8 offsets
+counted from the south edge as before; the M9 straps and their 39 pins a net
+run north and south and keep their count. Release 2.1 dropped 0.57% (VDD)
+and 0.67% (VSS) in the own static drop run and 0.49% in sign-off (run 16).
+The vertical straps (M5, M7, M9) keep their count and pitch and each carries
+the current of the same width of die over a shorter length, so the drop
+should stay at release 2.1's figure or fall a little, well under 2%. The
+banks' feeds are their M4 stripes, picked up by the M5 straps over each bank
+and M6 above, unchanged, at 2.5 mW a bank.
+
+Clock tree. The tree script is release 2.1's: the trunk from the ``clk`` pin,
+now at 49.26 um, to the root in the middle of the centre column, the 534
+register gates as sinks sized by their loads, the banks' gates taken off and
+hung three levels above the leaves by their branches, and the ring tree
+balanced against the core tree at the crossings. The column and the bank
+row are where they were, so the banks' branches keep their lengths, and the
+slices' sinks lie within 28 um of the bank tops in place of 41 um, so the
+tree's spread in latency should shrink a little.
+
+``out_ready``. Release 2.1's worst setup path at SS (+6.4 ps) runs from the
+``out_ready`` pin into ``u_ofifo.stage_space``. Its input delay counts from
+the port's reference register, whose clock arrives at 360 ps, while
+``stage_space`` is clocked at 297 ps, and a hold buffer of 30 ps sits on the
+path, put there for the minimum input delay of 0 counted from the same
+reference. The pin and the output buffer keep their places at the south end
+of the centre column, but the column is denser (see above), so neither the
+wire nor the tree's spread can be taken as before. If it misses, the fixes
+go into the build's settings, not an ECO: the hold buffer goes only where
+hold keeps its margin without it at SS and at FF in both modes, and the
+register's leaf gets a later clock where its own output paths keep the time.
+
+Far slices. The broadcast runs about 180 um east to slice 14 and about
+200 um west to slice 0, unchanged, and the drop from the north strip to the
+deepest gate enable in a channel gets 13 um shorter. Against that, the
+repeaters must fit the 15-row strip and the slices are denser. Release
+2.1's worst per-slice rows at SS were +199.6 ps on the enable, +158.3 ps on
+the broadcast sample and +161.2 ps on a slice's gate enable (run 16), so
+about 150 ps can be lost before the report goes negative. The report runs
+on every build's sign-off extraction.
+
+Spare cells. Each group holds the kinds that the design uses most and a
+fix needs: 2 scan flops (SDFHx1, the design's flop), 2 INVx2, 1 BUFx2, 2
+NAND2x1, 2 NOR2x1, 1 AND2x2, 1 OR2x2, 1 XOR2x2, 1 AO21x1, 1 OAI22x1, all
+RVT, and one TIELOx1: 15 cells, 1.9 um2. A fix that needs a constant 1 takes
+a spare inverter off the tie.
+
+=====================  ======  ==================================================
+groups                 count   place
+=====================  ======  ==================================================
+``slice0`` to          15      each slice's column, at the centre of its
+``slice14``                    registers
+``channel0`` to        8       each pair's channel, at the centre of its slices'
+``channel7``                   registers below the banks' top: the bank update
+                               and the sums
+``input``              1       centre column, by the input stage
+``seq``                1       centre column, by the sequencer
+``ofifo``              1       south end of the centre column, by the output
+                               buffer and the collector
+``ring``               1       by the ring's registers
+=====================  ======  ==================================================
+
+27 groups, 405 cells: 0.7% of about 57,900 cells (the limits file's cell
+figure is a ceiling of 164,000, twice the 82,000 once planned), 51 um2
+(0.5% of the standard cell area, 0.17% of the die), and 54 flops, which with
+release 2.1's 15,772 scan flops, 4 reset flops and the lockup latch stay
+below the 16,000 of the layout check. Their leakage is read from sign-off's
+power report. The layout check holds every register within 50 um
+(Manhattan) of a group's tie cell. Probe A, with slice groups only, had the
+worst register at 42.1 um; with the 15-row strip the sums in the channels
+lay 54 um from their slice's group, which is why each channel has a group
+of its own.
+
+How they are held. ``flow/spares.tcl`` runs in the placement script after
+global placement, after the chains are stitched and after the regions are
+removed, so no spare flop joins a chain, no clock net reaches one, and no
+fence pushes a group out of its column. It finds each group's registers by
+their instance names (and, for the channels, by their height), puts the
+group's cells at their centre, and lets legalization put them in the free
+sites nearest it. The tie cell drives every input of its group (clock, data,
+scan enable and scan input of the flops too) on a net ``spare_GROUP_lo`` of
+its own, and every output stays open. The cells, the tie cell and the net
+are marked don't-touch, so repair neither removes, resizes nor buffers them.
+Their names, ``spare_GROUP_KIND_N`` and ``spare_GROUP_tie``, are how the
+layout check, the integration notes and a later fix find them.
+
+A metal-only fix takes a group's cells by name. On the routed database it
+clears the don't-touch mark of the cells it uses (a mark of the layout
+database only), cuts their inputs from the tie net, connects them to the
+fix's nets, destroys the wires of the nets it changed, and routes those
+again incrementally, with every cell left in its place; then the GDS is
+streamed again. A fix that needs a flop and two gates in the far slice
+takes slice 14's group (or ``channel7`` for the bank update): one SDFHx1,
+whose clock comes from the leaf net of the nearest free register of the
+slice (the ``s0_*`` capture registers are never gated), and two of its
+gates. The flop's SE and SI stay on the tie, so it is a non-scan flop that
+loads D in shift too. The new clock load and the new paths are then judged
+by the usual checks: the clock-pin slew, setup and hold at SS and FF in both
+modes, and equivalence against the changed RTL.
+
+Verification. The locked bench of release 1.1 at 625 ps; the final netlist
+proved equal to release 2.1's RTL (the same RTL, so the function checks of
+release 2.1 stand, and the spare cells, whose outputs drive nothing, match
+no RTL register); the chain trace, which gives each chain's length (at most
+1,000) and fails where a spare flop is in a chain, and the scan shift through
+all 16 chains; the unknown-state run; the layout check with the outline, the
+pin places against release 2.1's, the pin order, the slice columns and the
+spare cells, seen to fail on a copy without one group; sign-off's timing of
+both modes at SS and FF and its power on the bench's workload at TT; the
+per-slice report at SS over the enable, the sample and every gate enable pin
+they reach; the SLVT share; the own static drop; the clock-pin slew.
+
+Where it lives. ``flow/compact.tcl`` holds the settings that differ from
+release 2.1's and the spare groups; ``flow/compact_outline.tcl`` derives the
+outline and pins from release 2.1's final layout; ``make compact-final``
+builds the layout in ``build/lca_compact`` from release 2.1's sources in
+``build/lca_1600_lp/src``, and ``make compact-check`` runs the own checks.
+``signoff/lca_compact.toml`` includes the locked limits and freezes the
+ports and the pin order against release 2.1's final DEF.
+
+Targets: ``SIGNOFF PASS lca_compact``, with ``die_area_um2`` at most 30,000
+and ``power_mw`` at most 80; setup and hold met at SS and FF in both modes;
+the per-slice rows non-negative at 625 ps; SLVT at most 28%; 16 whole chains
+of at most 1,000 flops; the static drop under 2% a rail; clock-pin slew
+within 60 ps; ``bench_msps`` at least 1,488; ``LAGS`` 15 with its banks in
+the south row.
