@@ -8,7 +8,9 @@ LAGS := $(shell sed -n 's/^ *parameter int LAGS = \([0-9]*\).*/\1/p' rtl/lca.sv)
 # the environment.
 GRADE_SETTINGS ?=
 OUTLINE ?=
-SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
+# Settings files that the grade's file sources in turn, so that their changes redo the stages
+SETTINGS_DEPS ?=
+SETTINGS := flow/settings.tcl $(GRADE_SETTINGS) $(SETTINGS_DEPS)
 BACKEND := flow/backend_settings.tcl
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -33,7 +35,7 @@ endef
 $(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk))
 $(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FUNC_SDC) $(SETTINGS) flow/floorplan.tcl $(OUTLINE),$(BUILD)/synth.v))
 $(eval $(call stamp,pdn,$(BUILD)/floorplan.odb $(SETTINGS) flow/pdn.tcl,$(BUILD)/floorplan.def))
-$(eval $(call stamp,place,$(BUILD)/pdn.odb $(FUNC_SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl,$(BUILD)/pdn.def))
+$(eval $(call stamp,place,$(BUILD)/pdn.odb $(FUNC_SDC) $(SETTINGS) flow/place.tcl flow/scan.tcl flow/spares.tcl,$(BUILD)/pdn.def))
 $(eval $(call stamp,cts,$(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/cts.tcl,$(BUILD)/place.def))
 $(eval $(call stamp,route,$(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/route.tcl,$(BUILD)/cts.def))
 $(eval $(call stamp,eco,$(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(BACKEND) flow/eco.tcl,$(BUILD)/route.def))
@@ -239,17 +241,22 @@ stage-power: $(LAYOUT_READY)
 	  awk -F'\t' '{ printf "%-13s %8s %8s %8s %8s %8s %7s  %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8 }' $(STAGE_POWER)/figures.txt \
 	  | tee $(BUILD)/stage_power.txt
 
+# A release with spare cells names the settings that list them, and the utilization planned at
+# its floorplan.
+SPARE_SETTINGS ?=
+PLANNED_UTILIZATION ?= 62.0
+LAYOUT_CHECK_ENV = SPARE_SETTINGS=$(SPARE_SETTINGS) PLANNED_UTILIZATION=$(PLANNED_UTILIZATION) LAGS=$(LAGS)
 layout-check: $(LAYOUT_READY)
-	LAYOUT_DEF=$(BUILD)/final.def STAGE=route LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl
+	LAYOUT_DEF=$(BUILD)/final.def STAGE=route $(LAYOUT_CHECK_ENV) $(PNR_CHECK) scripts/check_layout.tcl
 
 # SIGN-OFF
 # The command judges the final layout; the own checks cover what it does not measure. Every
 # step runs, and the target fails if any of them failed.
-# Release 1.0 is judged first, unchanged, then release 1.1, the 1.6 GHz grade and release 2.1,
-# each with its own configuration and the same checks on its own build.
+# Release 1.0 is judged first, unchanged, then release 1.1, the 1.6 GHz grade, release 2.1 and
+# release 3.0, each with its own configuration and the same checks on its own build.
 OWN_CHECKS := layout-check slices slvt scan-sim xcheck equiv irdrop
 signoff: SHELL := /bin/bash
-signoff: final eco-final grade-final lp-final
+signoff: final eco-final grade-final lp-final compact-final
 	@failed=0; \
 	$(SIGNOFF) run signoff/lca.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; done; \
@@ -261,15 +268,18 @@ signoff: final eco-final grade-final lp-final
 	for check in $(OWN_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; \
 	$(MAKE) --no-print-directory lp-lockstep || { echo "FAIL release 2.1 lp-lockstep"; failed=1; }; \
 	$(MAKE) --no-print-directory lp-rtl-equiv || { echo "FAIL release 2.1 lp-rtl-equiv"; failed=1; }; \
+	$(SIGNOFF) run signoff/lca_compact.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(OWN_CHECKS); do $(COMPACT_CHECK) $$check || { echo "FAIL release 3.0 $$check"; failed=1; }; done; \
+	$(MAKE) --no-print-directory compact-bad-spares || { echo "FAIL release 3.0 compact-bad-spares"; failed=1; }; \
 	exit $$failed
 
 # LANDING CHECKS
-# Each check counts as one test, and the last line gives the totals. Release 2.1's routed
-# figures are read after its ECO, which mends the last hold misses of its detailed routes. A
-# routed figure that misses
-# (negative slack, an unrouted net, a router violation) fails unless signoff/pending has a row
-# lca:route:FIGURE for it, lca-eco:route:FIGURE for release 1.1, lca_1600:route:FIGURE for the
-# 1.6 GHz grade or lca_1600_lp:route:FIGURE for release 2.1.
+# Each check counts as one test, and the last line gives the totals. The routed figures of
+# releases 2.1 and 3.0 are read after their ECO, which mends the last hold misses of their
+# detailed routes. A routed figure that misses (negative slack, an unrouted net, a router
+# violation) fails unless signoff/pending has a row lca:route:FIGURE for it,
+# lca-eco:route:FIGURE for release 1.1, lca_1600:route:FIGURE for the 1.6 GHz grade,
+# lca_1600_lp:route:FIGURE for release 2.1 or lca_compact:route:FIGURE for release 3.0.
 CI := build/ci
 PENDING := signoff/pending
 # Further tests, each a make target that runs after the others and counts as one test
@@ -281,7 +291,7 @@ ci_test = if ( $(2) ) > $(CI)/$(1).log 2>&1; then echo pass >> $(CI)/results; ec
 signoff_partial = $(SIGNOFF) run $(or $(3),signoff/lca.toml) $(1) --out build/signoff/$(2) > $(CI)/$(2).out 2>&1; \
   cat $(CI)/$(2).out; grep -q '^SIGNOFF PARTIAL' $(CI)/$(2).out && ! grep -q '^FAIL' $(CI)/$(2).out
 
-check_layout = LAYOUT_DEF=$(1) STAGE=$(2) LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl
+check_layout = LAYOUT_DEF=$(1) STAGE=$(2) $(LAYOUT_CHECK_ENV) $(PNR_CHECK) scripts/check_layout.tcl
 
 route_misses = $(MAKE) $(1) && misses=0 && while read figure value; do \
     case $$figure in \
@@ -330,6 +340,10 @@ ci:
 	$(call ci_test,grade_equiv,$(MAKE) grade-final && $(GRADE_CHECK) equiv); \
 	$(call ci_test,lp_route,$(call route_misses,lp-eco,$(LP)/eco_figures.txt,lca_1600_lp)); \
 	$(call ci_test,lp_equiv,$(MAKE) lp-final && $(LP_CHECK) equiv); \
+	$(call ci_test,compact_route,$(call route_misses,compact-eco,$(COMPACT)/eco_figures.txt,lca_compact)); \
+	$(call ci_test,compact_layout,$(COMPACT_FLOORPLAN_CHECK) && $(COMPACT_PLACE_CHECK)); \
+	$(call ci_test,compact_bad_spares,$(COMPACT_BAD_SPARES)); \
+	$(call ci_test,compact_equiv,$(MAKE) compact-final && $(COMPACT_CHECK) equiv); \
 	wait; cat $(CI)/*function.status $(CI)/lp_lockstep.status
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 
@@ -560,7 +574,84 @@ LP_RTL_EQUIV_RUN = rm -rf $(LP_RTL_EQUIV) && mkdir -p $(LP_RTL_EQUIV) \
 lp-rtl-equiv: SHELL := /bin/bash
 lp-rtl-equiv: grade-src lp-src
 	@$(LP_RTL_EQUIV_RUN)
+
+# RELEASE 3.0
+# Release 2.1's function and sources built anew from synthesis in a strip of release 2.1's width
+# and 264 rows, with spare cells for metal-only fixes. Its outline and pins are derived from
+# release 2.1's final layout.
+COMPACT := build/lca_compact
+COMPACT_SIGNOFF := build/signoff/lca_compact
+
+define compact_stamp
+$(COMPACT)/$(1).sums: FORCE | $(3)
+	@mkdir -p $(COMPACT)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call compact_stamp,outline,$(LP)/final.odb flow/settings.tcl flow/grade_1600.tcl flow/lp_1600.tcl flow/compact.tcl flow/compact_outline.tcl,$(LP)/final.def))
+
+.PHONY: compact-outline compact-synth compact-place compact-cts compact-route compact-eco compact-final compact-check compact-handoff compact-stage-power
+# Rows and sites of the strip and the signal pins, from release 2.1's final layout
+compact-outline: $(COMPACT)/outline.tcl
+$(COMPACT)/outline.tcl: $(COMPACT)/outline.sums
+	RELEASED_DB=$(LP)/final.odb GRADE_SETTINGS=flow/compact.tcl $(call layout,$(COMPACT),outline,flow/compact_outline.tcl) > /dev/null
+
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL="$(LP_RTL)" FUNC_SDC="constraints/grade_1600.sdc $(FUNC_SDC)" \
+  GRADE_SETTINGS=flow/compact.tcl SETTINGS_DEPS="flow/grade_1600.tcl flow/lp_1600.tcl" OUTLINE=$(COMPACT)/outline.tcl \
+  TB_DIR=$(LP_SRC)/tb DESIGN=lp/design.json SPARE_SETTINGS=flow/compact.tcl PLANNED_UTILIZATION=67.8
+
+compact-synth: lp-src
+	$(COMPACT_MAKE) synth
+
+compact-place: lp-src compact-outline
+	$(COMPACT_MAKE) place
+
+compact-cts: lp-src compact-outline
+	$(COMPACT_MAKE) cts
+
+compact-route: lp-src compact-outline
+	$(COMPACT_MAKE) route
+
+compact-eco: lp-src compact-outline
+	$(COMPACT_MAKE) eco
+
+compact-final: lp-src compact-outline
+	$(COMPACT_MAKE) final
+
+COMPACT_CHECK = $(COMPACT_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(COMPACT_SIGNOFF)/parasitics/SS.spef \
+  LIMITS=signoff/lca_compact.limits.toml STAGE_SPEF=$(COMPACT_SIGNOFF)/parasitics/TT.spef \
+  HANDOFF_SPEF=$(COMPACT_SIGNOFF)/parasitics SIGNOFF_REPORT=$(COMPACT_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_compact.rst
+
+# The layout check at the floorplan, before the spare cells exist, and after placement
+COMPACT_FLOORPLAN_CHECK = OUTLINE=$(COMPACT)/outline.tcl LAYOUT_DEF=$(COMPACT)/floorplan.def STAGE=floorplan PLANNED_UTILIZATION=67.8 \
+  LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl
+COMPACT_PLACE_CHECK = OUTLINE=$(COMPACT)/outline.tcl LAYOUT_DEF=$(COMPACT)/place.def STAGE=place SPARE_SETTINGS=flow/compact.tcl \
+  LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl
+
+# The layout check must fail on a copy of the placement without slice 14's spare group.
+COMPACT_BAD_SPARES = awk '/^ *- spare_slice14_lo /{ skip = 1 } skip { if (/;/) skip = 0; next } /^ *- spare_slice14_/{ next } { print }' \
+    $(COMPACT)/place.def > $(COMPACT)/bad_spares.def \
+  && ! OUTLINE=$(COMPACT)/outline.tcl LAYOUT_DEF=$(COMPACT)/bad_spares.def STAGE=place SPARE_SETTINGS=flow/compact.tcl LAGS=$(LAGS) \
+    $(PNR_CHECK) scripts/check_layout.tcl > $(COMPACT)/bad_spares.out 2>&1 \
+  && grep '^FAIL spare_groups: .*slice14' $(COMPACT)/bad_spares.out \
+  && echo "PASS the layout check fails on a placement without slice 14's spare group" \
+  || { echo "FAIL the layout check passed a placement without slice 14's spare group"; exit 1; }
+
+.PHONY: compact-bad-spares
+compact-bad-spares: compact-final
+	@$(COMPACT_BAD_SPARES)
+
+compact-check: compact-final
+	@failed=0; for check in $(OWN_CHECKS); do $(COMPACT_CHECK) $$check || { echo "FAIL release 3.0 $$check"; failed=1; }; done; \
+	$(MAKE) --no-print-directory compact-bad-spares || { echo "FAIL release 3.0 compact-bad-spares"; failed=1; }; exit $$failed
+
+compact-handoff: compact-final
+	$(COMPACT_CHECK) handoff
+
+compact-stage-power: compact-final
+	$(COMPACT_CHECK) stage-power
 endif
 
 clean:
-	rm -rf $(BUILD) build/lca_eco build/lca_1600 build/lca_1600_lp
+	rm -rf $(BUILD) build/lca_eco build/lca_1600 build/lca_1600_lp build/lca_compact

@@ -42,6 +42,13 @@ for {set pair 0} {$pair < [pair_count $lags]} {incr pair} {
   odb::dbBox_create $region $west_edge $bank_top \
     [expr {[$last xMax] + $back_margin}] [expr {[$core yMax] - round($region_top_band * $dbu)}]
   odb::dbBox_create $region $channel_west [$core yMin] [expr {[$last xMin] - $pin_margin}] $bank_top
+  # Where the settings ask for it, the foot of each channel, by the banks' lowest pins, is kept
+  # below a density, so that the wires into those pins find tracks.
+  if {[info exists channel_foot]} {
+    lassign $channel_foot height density
+    lappend channel_feet [create_blockage -region [list [expr {$channel_west / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+      [expr {([$last xMin] - $pin_margin) / double($dbu)}] [expr {[$core yMin] / double($dbu) + $height}]] -max_density $density]
+  }
   set previous_back [expr {[$last xMax] + $back_margin}]
   set group [odb::dbGroup_create $region slices_$pair]
   foreach lag [pair_lags $pair $lags] {
@@ -91,6 +98,17 @@ foreach group [$block getGroups] {
   set region [$group getRegion]
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
+}
+# The channels' feet too, since the taps under them would fail the legality check
+if {[info exists channel_feet]} {
+  foreach blockage $channel_feet {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Spare cells, where the settings name groups of them
+if {[info exists spare_groups]} {
+  source flow/spares.tcl
 }
 
 # REPAIR

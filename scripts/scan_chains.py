@@ -144,6 +144,15 @@ def main():
         plusargs.append(f"+chain_length_{chain}={length} +chain_invert_{chain}={int(result['inverts'])}")
         orders += [f"{chain} {position} {flop}" for position, flop in enumerate(result["flops"])]
 
+    # Spare flops for metal-only fixes stay out of every chain.
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spares
+    chained_spares = sorted(spares & chained)
+    if spares:
+        print(f"{len(spares)} spare flops, {len(chained_spares)} in chains")
+    if chained_spares:
+        failures += 1
+        print("FAIL spare flops in a chain: " + " ".join(chained_spares[:10]))
     loose = sorted(scan_flops - chained)
     print(f"{len(scan_flops)} scan flops, {len(chained)} in chains, {len(loose)} in none")
     if loose:
