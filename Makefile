@@ -18,7 +18,7 @@ export GRADE_SETTINGS OUTLINE FUNC_SDC
 
 comma := ,
 
-.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices irdrop stage-power layout-check signoff handoff handoff-timing ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final equiv xcheck slvt scan-sim slices irdrop stage-power spare-trial layout-check signoff handoff handoff-timing ci clean FORCE
 all: final
 
 # A stage runs again when the content of its inputs changes. Each stage keeps the md5 sums of
@@ -246,6 +246,15 @@ stage-power: $(LAYOUT_READY)
 SPARE_SETTINGS ?=
 PLANNED_UTILIZATION ?= 62.0
 LAYOUT_CHECK_ENV = SPARE_SETTINGS=$(SPARE_SETTINGS) PLANNED_UTILIZATION=$(PLANNED_UTILIZATION) LAGS=$(LAGS)
+# A trial metal-only fix with spare cells on the routed database, which it leaves as it is
+spare-trial: $(LAYOUT_READY)
+	@$(call layout,$(BUILD),spare_trial,flow/spare_trial.tcl) > $(BUILD)/spare_trial.out 2>&1; \
+	  status=$$?; grep '^Trial\|^PASS\|^FAIL' $(BUILD)/spare_trial.out; \
+	  [ $$status = 0 ] || { grep -q '^FAIL' $(BUILD)/spare_trial.out || echo "FAIL spare_trial: the session stopped, see $(BUILD)/spare_trial.log"; exit 1; }
+	@$(call layout,$(BUILD),spare_trial_edges,flow/spare_trial_edges.tcl) > $(BUILD)/spare_trial_edges.out 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL' $(BUILD)/spare_trial_edges.out; \
+	  [ $$status = 0 ] || { grep -q '^FAIL' $(BUILD)/spare_trial_edges.out || echo "FAIL spare_trial_clock_pins: the session stopped, see $(BUILD)/spare_trial_edges.log"; exit 1; }
+
 layout-check: $(LAYOUT_READY)
 	LAYOUT_DEF=$(BUILD)/final.def STAGE=route $(LAYOUT_CHECK_ENV) $(PNR_CHECK) scripts/check_layout.tcl
 
@@ -271,6 +280,7 @@ signoff: final eco-final grade-final lp-final compact-final
 	$(SIGNOFF) run signoff/lca_compact.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(COMPACT_CHECK) $$check || { echo "FAIL release 3.0 $$check"; failed=1; }; done; \
 	$(MAKE) --no-print-directory compact-bad-spares || { echo "FAIL release 3.0 compact-bad-spares"; failed=1; }; \
+	$(COMPACT_CHECK) spare-trial || { echo "FAIL release 3.0 spare-trial"; failed=1; }; \
 	exit $$failed
 
 # LANDING CHECKS
@@ -343,6 +353,7 @@ ci:
 	$(call ci_test,compact_route,$(call route_misses,compact-eco,$(COMPACT)/eco_figures.txt,lca_compact)); \
 	$(call ci_test,compact_layout,$(COMPACT_FLOORPLAN_CHECK) && $(COMPACT_PLACE_CHECK)); \
 	$(call ci_test,compact_bad_spares,$(COMPACT_BAD_SPARES)); \
+	$(call ci_test,compact_spare_trial,$(COMPACT_CHECK) spare-trial); \
 	$(call ci_test,compact_equiv,$(MAKE) compact-final && $(COMPACT_CHECK) equiv); \
 	wait; cat $(CI)/*function.status $(CI)/lp_lockstep.status
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
@@ -644,13 +655,18 @@ compact-bad-spares: compact-final
 
 compact-check: compact-final
 	@failed=0; for check in $(OWN_CHECKS); do $(COMPACT_CHECK) $$check || { echo "FAIL release 3.0 $$check"; failed=1; }; done; \
-	$(MAKE) --no-print-directory compact-bad-spares || { echo "FAIL release 3.0 compact-bad-spares"; failed=1; }; exit $$failed
+	$(MAKE) --no-print-directory compact-bad-spares || { echo "FAIL release 3.0 compact-bad-spares"; failed=1; }; \
+	$(COMPACT_CHECK) spare-trial || { echo "FAIL release 3.0 spare-trial"; failed=1; }; exit $$failed
 
 compact-handoff: compact-final
 	$(COMPACT_CHECK) handoff
 
 compact-stage-power: compact-final
 	$(COMPACT_CHECK) stage-power
+
+.PHONY: compact-spare-trial
+compact-spare-trial: compact-final
+	@$(COMPACT_CHECK) spare-trial
 endif
 
 clean:
