@@ -59,3 +59,18 @@ lca_1600_lp,setup_slack_ns,0.006437
 lca_1600_lp,synth_cells,51853
 lca_1600_lp,timed_endpoints,66602
 lca_1600_lp,wire_length_um,330760
+lca_compact,bench_cycles,25935
+lca_compact,bench_msps,1488
+lca_compact,cell_area_um2,10606
+lca_compact,core_area_um2,29957.7
+lca_compact,die_area_um2,29957.7
+lca_compact,excepted_endpoints,1038
+lca_compact,exceptions,14
+lca_compact,hold_slack_ns,0.007151
+lca_compact,max_delays_ns,5.625
+lca_compact,period_ns,0.625
+lca_compact,power_mw,76.0391
+lca_compact,setup_slack_ns,0.010963
+lca_compact,synth_cells,51853
+lca_compact,timed_endpoints,66602
+lca_compact,wire_length_um,342560
