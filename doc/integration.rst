@@ -402,3 +402,116 @@ What changes for the chip:
 
 .. include:: handoff_timing_lp.rst
 
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 in a lower strip: the same function, ports and
+cycles at 625 ps, built anew from synthesis from release 2.1's sources, in
+release 2.1's width (420.282 um, 7,783 sites) and 264 rows (71.28 um), so
+29,957.7 um2 against 35,404.6 um2. It is also the first release with spare
+cells for fixes in the metal layers alone. ``signoff`` holds its ports and
+their order on every edge against release 2.1's final DEF. ``make
+compact-handoff`` writes the same set of views into
+``build/lca_compact/handoff`` and times them against release 3.0's sign-off.
+
+What changes for the chip:
+
+- Outline. The die and core are 420.282 x 71.28 um, the core filling the
+  die. The bank row, the channels and the centre column keep their x
+  positions; only the band north of the banks is 13 um lower.
+- North and south pins. The 55 north pins keep their shapes and x
+  positions and move down with the north edge (y 71.196 to 71.28 um). The
+  143 south pins are release 2.1's.
+- West and east pins. They keep their order from south to north in the
+  shorter span above the bank row, from 44.12 to 70.24 um, each on an M4
+  track and at least 96 nm from its neighbour. Their centres, from
+  ``build/lca_compact/outline.tcl``, which ``flow/compact_outline.tcl``
+  writes from release 2.1's final layout:
+
+  ================================  =========  ============  ============
+  pins, south to north              edge       release 2.1   release 3.0
+                                               y, um         y, um
+  ================================  =========  ============  ============
+  ``scan_in[9]`` to ``scan_in[1]``  west       44.172 to     44.124 to
+                                               44.940        44.892
+  ``test_mode``                     west       45.900        45.276
+  ``clk``                           west       51.852        49.260
+  ``scan_out[0]`` to                west       53.580 to     50.412 to
+  ``scan_out[9]``, release 2.1's               56.076        52.188
+  order
+  ``rst_n``                         west       64.332        57.612
+  ``ring_rst_n``                    west       64.620        57.804
+  ``ring_clk``                      west       69.708        61.212
+  ``ring_out``                      east       71.052        62.124
+  ``ring_in``                       west       71.148        62.172
+  ``ring_en``                       west       71.820        62.652
+  ``ring_upd``                      west       71.916        62.748
+  ``scan_in[15]`` to                west       81.900 to     69.372 to
+  ``scan_in[0]``, release 2.1's                82.956        70.140
+  order
+  ``scan_en``                       west       83.052        70.236
+  ================================  =========  ============  ============
+
+- Supply. The grid keeps its layers and pitches and its 39 M9 pins a net
+  north to south; the M6 and M8 straps and the M9 pins' lengths follow the
+  lower die.
+- Clock latencies and power. The tree is new, and the latencies and timing
+  models below are those of the new layout. The block draws 76.0 mW on
+  the bench's workload at TT (sign-off's figure, the banks at 2.5 mW and
+  their Liberty power), against release 2.1's 74.4 mW.
+- Spare cells, below.
+
+Spare cells
+~~~~~~~~~~~
+
+27 groups of 15 cells lie among the registers that they serve: one for each
+slice (``slice0`` to ``slice14``), one in each pair's channel below the
+banks' top (``channel0`` to ``channel7``, for the bank update and the
+sums), and ``input``, ``seq``, ``ofifo`` (the output buffer and the
+collector) and ``ring`` in the centre column. Every register lies within
+38.8 um (Manhattan) of a group's tie cell. Each group holds:
+
+=====================  =====  ==========================================
+cell (RVT)             count  instance names
+=====================  =====  ==========================================
+``SDFHx1``             2      ``spare_GROUP_SDFHx1_0``, ``_1``
+``INVx2``              2      ``spare_GROUP_INVx2_0``, ``_1``
+``BUFx2``              1      ``spare_GROUP_BUFx2_0``
+``NAND2x1``            2      ``spare_GROUP_NAND2x1_0``, ``_1``
+``NOR2x1``             2      ``spare_GROUP_NOR2x1_0``, ``_1``
+``AND2x2``             1      ``spare_GROUP_AND2x2_0``
+``OR2x2``              1      ``spare_GROUP_OR2x2_0``
+``XOR2x2``             1      ``spare_GROUP_XOR2x2_0``
+``AO21x1``             1      ``spare_GROUP_AO21x1_0``
+``OAI22x1``            1      ``spare_GROUP_OAI22x1_0``
+``TIELOx1``            1      ``spare_GROUP_tie``, driving net
+                              ``spare_GROUP_lo``
+=====================  =====  ==========================================
+
+Every input of a group, the flops' clock, scan enable and scan input
+included, is on the group's tie net, and every output is open. The spare
+flops are in no chain and on no clock net, so the chains keep their
+lengths. In the netlist the cells are ordinary instances that drive
+nothing; an equivalence run must leave them unmatched, as sign-off's and
+ours do. Their place is in the final DEF (``build/lca_compact/final.def``
+and the hand-off GDS), and the layout database marks them don't-touch.
+Their leakage is 53 nW in all.
+
+A metal-only fix may use any spare cell of any group and the existing
+cells' pins. It clears the don't-touch mark of the cells and nets it
+changes (a mark of the layout database only), cuts the cells' inputs from
+the tie net, connects them to its nets, destroys the wires of the changed
+nets and routes only those again, with every cell in its place, then
+streams a new GDS. A flop's clock comes from the leaf net of the nearest
+ungated register; the slices' ``s0_*`` capture registers are never gated.
+A used spare flop is a non-scan flop: its SE and SI stay on the tie, so it
+loads D in shift too. A constant 1 takes a spare inverter off the tie. A
+change of threshold, size or cell kind is not metal-only. ``make
+compact-spare-trial`` makes such a fix on a copy of the routed database
+(one flop and two gates of ``slice14`` on three capture registers and
+their clock): no cell moves, the route is clean, timing holds, and the
+new flop's clock pin sees 26.9 ps at TT against the limit of 60 ps (run
+22).
+
+.. include:: handoff_timing_compact.rst
