@@ -220,3 +220,23 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 57,519
      - 10,470
+   * - 21 release 3.0, strips of 4.05 to 12.15 um, channels' feet, spare groups (flow's figures)
+     - 15
+     - routed (builds A, E, G), global route (B, C, D, F)
+     - +6.2 (G, after its ECO)
+     - 0
+     - +6.7 (G)
+     - 0 (A, E, G); 1 to 4 gcells (B, C, D, F)
+     - 0
+     - 
+     - 
+   * - 22 release 3.0 signed off, own checks, hand-off, trial fix
+     - 15
+     - SIGNOFF PASS lca_compact (record), 76.0 mW
+     - +11.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 58,751
+     - 10,606

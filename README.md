@@ -7,21 +7,83 @@ the product of every sample with the conjugates of the previous samples of its
 channel, sums them over range gates in registers and over shots in one SRAM
 bank per lag, and sends the sums of the last shot of each integration to the
 spectral estimator. A register ring on its own 100 MHz clock sets the
-sequencer and reads the status. It is one flat ASAP7 block in a 5:1 strip,
-with `LAGS` = 15 lags and 15 `fakeram_256x64` banks. Releases 1.0 and 1.1 run
-at 1.5 GHz, release 2.0 is the same block at 1.6 GHz, and release 2.1 is
-release 2.0 with its register groups clocked through gates, at three
-quarters of its power.
+sequencer and reads the status. It is one flat ASAP7 block in a strip, with
+`LAGS` = 15 lags and 15 `fakeram_256x64` banks. Releases 1.0 and 1.1 run at
+1.5 GHz in a 5:1 strip, release 2.0 is the same block at 1.6 GHz, release 2.1
+is release 2.0 with its register groups clocked through gates, at three
+quarters of its power, and release 3.0 is release 2.1 in a strip 15% lower,
+with spare cells for metal-only fixes.
 
-![Final layout of release 2.1: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout_lp.png)
+![Final layout of release 3.0: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout_compact.png)
 
-The picture is generated. `make lp-final` draws it with `flow/picture.tcl`
-into `build/lca_1600_lp/final.png`, and `doc/layout_lp.png` is the one of
-release 2.1 from run 15 (`doc/layout_1600.png` is release 2.0's, from run
-13, and `doc/layout.png` release 1.1's, from run 11). It shows the cells
-without fill, the banks, the signal pins (front end north, output south,
-clocks, ring and scan west) and only the clock trunk and the first branches
-of each clock tree.
+The picture is generated. `make compact-final` draws it with
+`flow/picture.tcl` into `build/lca_compact/final.png`, and
+`doc/layout_compact.png` is the one of release 3.0 from run 22
+(`doc/layout_lp.png` is release 2.1's, from run 15, `doc/layout_1600.png`
+release 2.0's, from run 13, and `doc/layout.png` release 1.1's, from run
+11). It shows the cells without fill, the banks, the signal pins (front end
+north, output south, clocks, ring and scan west) and only the clock trunk
+and the first branches of each clock tree.
+
+## Release 3.0
+
+Release 3.0 is release 2.1 in the chip's lower strip: the same function,
+cycle for cycle at every port, from the same RTL (release 2.1's sources),
+built anew from synthesis at 625 ps with every limit of the grade, in
+release 2.1's width of 7,783 sites (420.282 um) and 264 rows (71.28 um), so
+29,957.7 um2 against release 2.1's 35,404.6. The north and south pins keep
+release 2.1's x positions and the west and east pins their order. 27 groups
+of 15 spare cells (405 cells, 54 flops) sit among the registers they serve,
+each on its own tie-low net, in no chain and on no clock, ready for a fix in
+the metal layers alone. The plan is `doc/plan.rst`, Release 3.0, with its
+review in `doc/design_review.rst`; run 21 records how the strip's regions,
+the channels' feet and the spare groups were decided, and run 22 its
+sign-off, own checks, hand-off views and a trial metal-only fix.
+
+| target | specification | measured in run 22 |
+|---|---|---|
+| outline | release 2.1's width, at most 264 rows, at most 30,000 um2 | 420.282 x 71.28 um, 29,957.7 um2 (sign-off's `die_area_um2`) |
+| pins | release 2.1's ports, edges and order; north and south at release 2.1's x | held by sign-off's frozen check against release 2.1's final DEF, and every pin shape by the layout check |
+| power | at most 80 mW on the bench's workload at TT, banks at 2.5 mW | 76.0 mW by sign-off, which adds the banks' Liberty power (3.6 mW); release 2.1: 74.4 mW |
+| core clock | 625 ps at SS, 0.63 V, 100 C, 5% OCV | setup +11.0 ps at SS, +94.6 at TT, +135.4 at FF |
+| hold | met at SS and FF, both modes | +25.2 ps at SS, +7.2 ps at FF |
+| shift mode | 100 MHz, 16 chains of at most 1,000 flops, chain 0's domain order | setup +392.7 ps at SS; 15 chains of 986 and one of 982, all 16 shift whole, no spare flop in a chain |
+| port budgets | inputs 300 ps, `out_ready` 333 ps, outputs 267 ps, ring 4 ns | met; port registers within 5.5 ps of the mean arrival |
+| broadcast per slice | non-negative setup slack at SS, no exception, gate enables included | worst enable +134.0 ps, sample +107.3 ps, slice gate enable +138.6 ps, gates outside the slices +128.9 ps |
+| throughput | 1,488 MS/s | 1,488 MS/s |
+| SLVT share | at most 28% of cells | 8.08% |
+| static IR drop | 2% a rail at 2.5 mW a bank | sign-off 0.46% VDD, 0.51% VSS; own run 0.57% VDD, 0.58% VSS |
+| clock-pin slew | 60 ps at TT | 49.3 ps |
+| DRC, LVS, routing | clean | 0 judged DRC markers, LVS clean, 0 router violations |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20, the survivors of release 2.1 |
+| equivalence | final netlist equal to the RTL | equal (sign-off and the own run) |
+| spare cells | groups in every slice's column, by the input stage, sequencer, output buffer and ring; tied inputs; none in a chain | 27 groups, every register within 38.8 um of one; a trial fix with a flop and two gates in slice 14 moved no cell and routed clean |
+| hand-off views | usable outside the repository | the set of release 2.1, timed within 0.74 ps of sign-off |
+| LAGS and banks | 15, in the south row | 15, mirrored in pairs along the south edge |
+
+What changes for the chip (outline, the side pins' new places, clock
+latencies, power and the spare cells with how a fix may use them) is in
+`doc/integration.rst`, Release 3.0.
+
+What stays open in release 3.0, with its reason:
+
+- The clock tree has 450 buffers in 8 levels, against release 2.1's 243 in
+  6, with 362 leaf buffers in place of 231. Sign-off's clock group draws
+  10.35 mW against 8.70 mW, and the whole block 76.0 mW against 74.4 mW.
+  The tree script is release 2.1's; why the tree builder made more levels
+  over the lower strip was not traced. The power target holds with 4 mW to
+  spare.
+- Setup at SS has 11.0 ps of margin, on the `out_ready` port path as in
+  release 2.1. The per-slice rows are lower than release 2.1's (the worst
+  sample +107.3 ps against +158.3 ps), in the west slices.
+- The three mutant survivors of release 2.1 survive here too (`tb/pending`).
+- One trial fix was made, in slice 14's group; the other groups were not
+  tried. A used spare flop is a non-scan flop, and the spares are RVT only.
+- The plan's probe placement (run 21, probe A) ran before the plan was
+  written and reviewed; nothing was decided on it.
+- Still open from earlier releases: the SRAM has a typical view only, DRC
+  runs on sampled windows (69 of 344 here), and `LAGS` is 15 because of the
+  scan budget.
 
 ## Release 2.1
 
@@ -278,9 +340,10 @@ What stays open in every release, with its reason:
 | `doc/handoff_timing_eco.rst` | the same for release 1.1, generated by `make eco-handoff` |
 | `doc/handoff_timing_1600.rst` | the same for release 2.0, generated by `make grade-handoff` |
 | `doc/handoff_timing_lp.rst` | the same for release 2.1, generated by `make lp-handoff` |
+| `doc/handoff_timing_compact.rst` | the same for release 3.0, generated by `make compact-handoff` |
 | `eco/` | the RTL and bench patches of release 1.1, and its design description |
 | `grade/` | the design description of release 2.0; its RTL timing patches would go here (none so far) |
-| `lp/` | the clock gating patch of release 2.1 and its design description |
+| `lp/` | the clock gating patch of release 2.1 and its design description, which release 3.0 shares |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, with versions |
 
@@ -290,11 +353,12 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
 OpenROAD, KLayout's Python module, Verilator, and the tools that
 `tools/README.rst` lists. Sign-off is the installed `signoff` command,
 configured in `signoff/lca.toml`, `signoff/lca_eco.toml`,
-`signoff/lca_1600.toml` and `signoff/lca_1600_lp.toml`, each with the
-specification's limits of its release (`signoff/lca.limits.toml`,
-`signoff/lca_1600.limits.toml` for release 2.0, or
-`signoff/lca_1600_lp.limits.toml` for release 2.1) and the entries they share
-in `signoff/lca_common.toml`.
+`signoff/lca_1600.toml`, `signoff/lca_1600_lp.toml` and
+`signoff/lca_compact.toml`, each with the specification's limits of its
+release (`signoff/lca.limits.toml`, `signoff/lca_1600.limits.toml` for
+release 2.0, `signoff/lca_1600_lp.limits.toml` for release 2.1, or
+`signoff/lca_compact.limits.toml` for release 3.0) and the entries they
+share in `signoff/lca_common.toml`.
 
 | command | what it does |
 |---|---|
@@ -309,7 +373,11 @@ in `signoff/lca_common.toml`.
 | `make lp-stage-power`, `make grade-stage-power` | the workload's power at TT after placement, after the tree, at global route and on the final layout of release 2.1 or 2.0, each stage with its own netlist's activity (`runs/17-power-by-stage.rst`); it reads sign-off's extraction for the final row |
 | `make lp-rtl-equiv` | release 2.1's RTL proved equal to release 2.0's at every port in function mode, unit by unit and whole, by Yosys and its ABC; the proof must fail on a copy with one gate enable inverted |
 | `make lp-handoff` | the hand-off views of release 2.1 in `build/lca_1600_lp/handoff`, timed against its sign-off |
-| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`) and release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep` and `make lp-rtl-equiv`) |
+| `make compact-final` | release 3.0: release 2.1's sources, the outline and pins derived from release 2.1's final layout (`flow/compact_outline.tcl`), synthesis and the whole flow with the spare cells to the final layout, GDS and picture in `build/lca_compact` |
+| `make compact-check` | release 3.0's own checks, the layout check's failing case without one spare group, and the trial metal-only fix (`make compact-spare-trial`) |
+| `make compact-handoff` | the hand-off views of release 3.0 in `build/lca_compact/handoff`, timed against its sign-off |
+| `make compact-stage-power` | the workload's power by stage of release 3.0, as for releases 2.0 and 2.1 |
+| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`), release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep` and `make lp-rtl-equiv`) and release 3.0 (`signoff/lca_compact.toml`, `make compact-check`) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
 The test command is `bash .ci/run`. It runs the function checks of the
@@ -318,9 +386,12 @@ through detailed routing and the final layout, the early sign-off on the
 placed layout, the layout check and its failing case, equivalence, the
 unknown-state run, the SLVT share and the scan shift, then release 1.1's
 function checks, its ECO through routing and the equivalence of its final
-netlist, then release 2.0's and release 2.1's flows through detailed
-routing and the equivalence of their final netlists. The function checks of
-all four releases, release 2.1's lockstep check and then the proof of its
+netlist, then release 2.0's, release 2.1's and release 3.0's flows through
+detailed routing and the equivalence of their final netlists, and release
+3.0's layout check at the floorplan and after placement, its failing case
+without one spare group and the trial metal-only fix. Release 3.0's function
+checks are release 2.1's, on the same RTL. The function checks of
+the four earlier releases, release 2.1's lockstep check and then the proof of its
 RTL against release 2.0's run beside the layout tests, two cores each, and
 report at the end. `.ci/run` first fails by name where the disk has less
 than 15 GB free. The run ends with a line `N passed, M failed`.
@@ -329,14 +400,16 @@ Release 1.0 is rebuilt by `make final` on any later commit, since what its
 RTL and scripts build stays unchanged, or from its own commit 496abb2.
 Release 1.1 is rebuilt by `make eco-final` on top of it, release 2.0 by
 `make grade-final`, which takes release 1.1's outline and pins from its final
-layout, and release 2.1 by `make lp-final`, which takes release 2.0's. Their
-final DEFs stay at md5 580c1e68 (1.0), e8a191d5 (1.1) and 2dd36296 (2.0)
-after every change of the shared scripts.
+layout, release 2.1 by `make lp-final`, which takes release 2.0's, and
+release 3.0 by `make compact-final`, which derives its outline and pins from
+release 2.1's. Their final DEFs stay at md5 580c1e68 (1.0), e8a191d5 (1.1),
+2dd36296 (2.0) and c5ef1228 (2.1) after every change of the shared scripts;
+release 3.0's is 47505042.
 
 A release is built from a clean checkout with an empty `build/`:
 `make signoff SIGNOFF_FLAGS=--release`, then `make handoff RUN=NN`,
-`make eco-handoff RUN=NN`, `make grade-handoff RUN=NN` and
-`make lp-handoff RUN=NN`. The first
+`make eco-handoff RUN=NN`, `make grade-handoff RUN=NN`,
+`make lp-handoff RUN=NN` and `make compact-handoff RUN=NN`. The first
 rebuilds everything from the RTL and signs it off against the release bars,
 and the others need sign-off's extraction of each layout. The sign-off
 command refuses `--record` together with `--release`, so a run with
