@@ -527,9 +527,10 @@ confirmed. The rows below keep the faults, with the runs that answer them.
        every cell in place, and the slew, timing and equivalence checks
        after it. A used spare flop is a non-scan flop that loads D in shift
        too, and a constant 1 takes a spare inverter. No spare clock gate was
-       added, since a fix taps a leaf net either way. No trial fix has been
-       run on the layout.
-     - plan; integration notes; not run
+       added, since a fix taps a leaf net either way. A trial fix with one
+       flop and two gates of slice 14's group moved no cell, routed clean,
+       kept timing and gave the new clock pin 26.9 ps at TT (run 22).
+     - ``make compact-spare-trial`` (run 22)
    * - C2
      - The verification list missed chain lengths and spare flops in chains,
        the pins' x positions, power on the workload, hold in shift, the

@@ -7,7 +7,9 @@ from release 2.1's sources, synthesis (51,868 cells, 18,939 um2, as in run
 final layout takes about 2.5 minutes. Probe A ran before the plan was
 written, to see that the outline and the spare groups build; the rest
 decided the strip, the channels and the groups. Slack is the flow's own, at
-SS for setup and FF for hold.
+SS for setup and FF for hold. The builds were judged on that slack, the
+global route's congestion report, the channels' density and the layout
+picture; the power by stage was read only on the chosen build (run 22).
 
 .. list-table::
    :header-rows: 1
