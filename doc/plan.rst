@@ -1317,3 +1317,14 @@ the per-slice rows non-negative at 625 ps; SLVT at most 28%; 16 whole chains
 of at most 1,000 flops; the static drop under 2% a rail; clock-pin slew
 within 60 ps; ``bench_msps`` at least 1,488; ``LAGS`` 15 with its banks in
 the south row.
+
+After review and run 21. The review's rows C1 to C11 in the design review
+and the builds of run 21 changed the plan in these places: the strip is
+4.05 um (15 whole rows) in place of 4 um; the lowest 10 um of each channel
+is held to 45% in global placement, after single gcells at the banks'
+lowest pins ran one track over on every strip tried; each pair's channel
+has a spare group of its own, after the sums in the channels lay 54 um from
+their slice's group; the metal-only fix is written out, and ``make
+compact-spare-trial`` makes one on a copy of the routed database; the
+verification list names each target; and the region, pin, grid and track
+arithmetic was corrected where the review found it wrong.
