@@ -71,6 +71,8 @@ since the record had no row for ``lca_compact`` yet (power 74.17 mW, setup
 +10.5 ps, hold +5.9 ps).
 Run 22 gives the sign-off of G.
 
-Left open: the tree builder made a tree of 8 levels and 450 buffers over
-the lower strip (release 2.1: 6 levels, 243 buffers) with the same script;
-this was seen on every build of this run and not traced.
+Left open: the tree builder's depth varies between these builds with the
+same script. E's register tree has 6 levels and 208 leaf buffers, G's 8
+levels and 344 (release 2.1: 6 and 217), and the strips of 8.1 um gave 7.
+Sign-off read 74.17 mW on E and 76.04 mW on G. The script does not pin the
+depth, and what in the placement tips it was not traced.

@@ -89,5 +89,6 @@ sign-off adds)::
    final            72.38    37.50    10.35    14.65     9.89   58766
 
 The tree adds 8.7 mW here against 7.0 mW in release 2.1 (run 17): it has
-450 buffers in 8 levels, against 243 in 6, from the same script. The flops'
-and the logic's power are release 2.1's within 0.2 mW.
+450 buffers in 8 levels, against 243 in 6, from the same script, while build
+E of run 21 had 6 levels (see there). The flops' and the logic's power are
+release 2.1's within 0.2 mW.

@@ -68,11 +68,12 @@ latencies, power and the spare cells with how a fix may use them) is in
 What stays open in release 3.0, with its reason:
 
 - The clock tree has 450 buffers in 8 levels, against release 2.1's 243 in
-  6, with 362 leaf buffers in place of 231. Sign-off's clock group draws
-  10.35 mW against 8.70 mW, and the whole block 76.0 mW against 74.4 mW.
-  The tree script is release 2.1's; why the tree builder made more levels
-  over the lower strip was not traced. The power target holds with 4 mW to
-  spare.
+  6. Sign-off's clock group draws 10.35 mW against 8.70 mW, and the whole
+  block 76.0 mW against 74.4 mW. It is not the strip: build E of run 21,
+  the same flow without the channels' spare groups, got a tree of 6 levels
+  with 208 leaf buffers and signed off at 74.2 mW. The tree builder's depth
+  thus turns on small changes of the placement, and the tree script does
+  not pin it. The power target holds with 4 mW to spare.
 - Setup at SS has 11.0 ps of margin, on the `out_ready` port path as in
   release 2.1. The per-slice rows are lower than release 2.1's (the worst
   sample +107.3 ps against +158.3 ps), in the west slices.
