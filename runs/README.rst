@@ -240,3 +240,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 58,751
      - 10,606
+   * - 23 releases 1.0 to 3.0 rebuilt at edddf34, clean checkout (figures of 3.0)
+     - 15
+     - SIGNOFF PASS lca, lca-eco, lca_1600, lca_1600_lp and lca_compact (release)
+     - +11.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 58,751
+     - 10,606

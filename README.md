@@ -27,7 +27,7 @@ and the first branches of each clock tree.
 
 ## Release 3.0
 
-Release 3.0 is release 2.1 in the chip's lower strip: the same function,
+Release 3.0 is commit edddf34, release 2.1 in the chip's lower strip: the same function,
 cycle for cycle at every port, from the same RTL (release 2.1's sources),
 built anew from synthesis at 625 ps with every limit of the grade, in
 release 2.1's width of 7,783 sites (420.282 um) and 264 rows (71.28 um), so
@@ -38,9 +38,17 @@ each on its own tie-low net, in no chain and on no clock, ready for a fix in
 the metal layers alone. The plan is `doc/plan.rst`, Release 3.0, with its
 review in `doc/design_review.rst`; run 21 records how the strip's regions,
 the channels' feet and the spare groups were decided, and run 22 its
-sign-off, own checks, hand-off views and a trial metal-only fix.
+sign-off, own checks, hand-off views and a trial metal-only fix. Run 23
+built all five releases from a clean checkout of commit edddf34 with an
+empty build folder, and `make signoff SIGNOFF_FLAGS=--release` gave
+`SIGNOFF PASS` for `lca`, `lca-eco`, `lca_1600`, `lca_1600_lp` and
+`lca_compact` with nothing pending and every own check passing, in 145
+minutes. The final DEFs of releases 1.0, 1.1, 2.0 and 2.1 stayed at md5
+580c1e68, e8a191d5, 2dd36296 and c5ef1228, and release 3.0's is 47505042
+(`runs/23-release-3.0.rst`, with the table of release 2.1 against release
+3.0).
 
-| target | specification | measured in run 22 |
+| target | specification | measured in runs 22 and 23 |
 |---|---|---|
 | outline | release 2.1's width, at most 264 rows, at most 30,000 um2 | 420.282 x 71.28 um, 29,957.7 um2 (sign-off's `die_area_um2`) |
 | pins | release 2.1's ports, edges and order; north and south at release 2.1's x | held by sign-off's frozen check against release 2.1's final DEF, and every pin shape by the layout check |
@@ -58,7 +66,7 @@ sign-off, own checks, hand-off views and a trial metal-only fix.
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20, the survivors of release 2.1 |
 | equivalence | final netlist equal to the RTL | equal (sign-off and the own run) |
 | spare cells | groups in every slice's column, by the input stage, sequencer, output buffer and ring; tied inputs; none in a chain | 27 groups, every register within 38.8 um of one; a trial fix with a flop and two gates in slice 14 moved no cell and routed clean |
-| hand-off views | usable outside the repository | the set of release 2.1, timed within 0.74 ps of sign-off |
+| hand-off views | usable outside the repository | the set of release 2.1, timed within 0.74 ps of sign-off in runs 22 and 23; every register but the spare flops clocked in OpenSTA |
 | LAGS and banks | 15, in the south row | 15, mirrored in pairs along the south edge |
 
 What changes for the chip (outline, the side pins' new places, clock
@@ -105,8 +113,8 @@ empty build folder, and `make signoff SIGNOFF_FLAGS=--release` gave
 `SIGNOFF PASS` for `lca`, `lca-eco`, `lca_1600` and `lca_1600_lp` with
 nothing pending, every own check passing, and the final DEFs of releases
 1.0, 1.1 and 2.0 at md5 580c1e68, e8a191d5 and 2dd36296
-(`runs/16-release-2.1.rst`). Run 20 did the same from a clean checkout of
-commit e072a42, with the same four DEFs and figures.
+(`runs/16-release-2.1.rst`). Runs 20 and 23 did the same from clean
+checkouts of commits e072a42 and edddf34, with the same DEFs and figures.
 
 | target | specification | measured in runs 15 and 16 |
 |---|---|---|
