@@ -1328,3 +1328,180 @@ their slice's group; the metal-only fix is written out, and ``make
 compact-spare-trial`` makes one on a copy of the routed database; the
 verification list names each target; and the region, pin, grid and track
 arithmetic was corrected where the review found it wrong.
+
+Release 3.1: symmetric clamp
+----------------------------
+
+Release 3.1 is release 3.0 with one functional change, made in the metal
+and via layers alone with release 3.0's spare cells, after the chip has
+taken release 3.0's base layers. After rounding, each of I and Q is
+saturated to -127..127 in place of -128..127, so the code -128 never leaves
+the input stage. A strong echo that clips on both sides then has no mean
+offset, and the lag sums no longer integrate one into a line at zero
+Doppler. Every other sample is corrected as before, and nothing else
+changes at any port or register.
+
+The frozen RTL and scripts of release 3.0 stay as they are, and make still
+rebuilds its database (final DEF md5 47505042). The RTL change is
+``eco/symmetric_clamp.patch`` and the model and bench change
+``eco/symmetric_clamp_bench.patch``, both applied by ``make metal-src`` to a
+copy of release 3.0's sources. The change itself is a scripted stage on
+release 3.0's routed database, ``make compact-metal``, with the settings in
+``flow/symmetric_clamp.tcl``. Its limits are release 3.0's,
+``signoff/lca_compact.limits.toml``.
+
+The figures of release 3.0 below come from a timing query with the flow's
+own extraction on release 3.0's final database as rebuilt in run 24, at
+625 ps; sign-off's extraction decides.
+
+Logic. Let ``z`` be the 9-bit value register of the stage before the
+broadcast sample (``u_input.z4_i`` and ``z4_q``), ``r`` the rounding bit and
+``a0`` to ``a8`` the registers' inverted outputs (the scan flop has only
+QN). The broadcast sample is ``sat(z + r)``, and release 3.1 differs from
+release 3.0 only where release 3.0 gives ``0x80``, that is for
+``z + r <= -128``, where bit 0 must be 1. Bit 0 may be forced to 1 wherever
+it is 1 already, which holds for ``z = -128`` with ``r = 1`` (the sample is
+``-127``). So the condition needs neither ``r`` nor the adder:
+
+.. code-block:: none
+
+   clamp = (z <= -128) = ~a8 & (a7 | a0 & a1 & a2 & a3 & a4 & a5 & a6)
+   nc    = ~clamp = a8 | ~(a7 | a0 & ... & a6)
+   g     = a0 & nc
+
+It is formed in parallel with the adder, from the registers of the stage
+before, so the new gates stay off the adder's path. Leaving out ``r`` also
+keeps the most critical register of the stage (``z4_round_i``, +69.1 ps
+through bit 1) free of new load.
+
+The straightforward form, an OR at bit 0's D pin, does not fit. The
+nearest spare group lies 26 um from ``bc_sample[0]``. A detour of about
+60 um through an OR2 would cost the inverter that drives D about 35 ps and
+the OR2 about 60 ps, against 100.2 ps of slack. The fix therefore enters
+the gate ahead of that inverter. In release 3.0's netlist bit 0 of each
+lane is ``~X``, with ``X`` an AO332 (``_13164_`` for I, ``_13182_`` for Q):
+
+.. code-block:: none
+
+   X = s & t1 & t1  |  s & a0 & ar  |  s & u       (pins A1 A2 A3, B1 B2 B3, C1 C2)
+   t1 = z0 & r,  s = ~(positive saturation),  u = z8 & ~z7 & (...) (negative saturation)
+
+Three pins move: A3 from ``t1`` to ``nc``, B2 from ``a0`` to ``g`` and C1
+from ``s`` to ``nc``. Then
+
+.. code-block:: none
+
+   X' = s & t1 & nc  |  s & g & ar  |  nc & u  =  nc & X      (u implies clamp, so nc & u = 0)
+
+and bit 0 becomes ``~X | clamp``, which is release 3.1's bit 0. The
+critical input ``s`` (A1, B1 at +100.2 ps) keeps its pins and loses one
+load. The ECO script checks this form by query before it changes anything:
+the D pin's driver is an inverter, its input comes from an AO332 whose A1,
+B1 and C1 share a net, whose A2 and A3 share a net, and whose B2 is ``a0``.
+
+Spare cells. Lane I takes slice 8's group, 20 to 26 um from the lane's
+registers and its AO332. Lane Q takes slice 9's group, 37 to 43 um away,
+with slice 8's buffer and XOR2 (its B input on the tie) as repeaters for
+``a0`` and ``a1``, its two most critical sources. A pin marked ``low``
+stays on its group's tie-low net.
+
+==========================  ==============================  ==========
+spare cell                  pins                            lane
+==========================  ==============================  ==========
+``spare_slice8_NAND2x1_0``  A=a0 B=a1 Y=n1                  I
+``spare_slice8_NAND2x1_1``  A=a2 B=a3 Y=n2                  I
+``spare_slice8_OAI22x1_0``  A1=a4 A2=low B1=a5 B2=low Y=n3  I
+``spare_slice8_INVx2_0``    A=a6 Y=z6                       I
+``spare_slice8_NOR2x1_0``   A=n1 B=n2 Y=y1                  I
+``spare_slice8_NOR2x1_1``   A=n3 B=z6 Y=y2                  I
+``spare_slice8_AO21x1_0``   A1=y1 A2=y2 B=a7 Y=w            I
+``spare_slice8_INVx2_1``    A=w Y=nw                        I
+``spare_slice8_OR2x2_0``    A=a8 B=nw Y=nc                  I
+``spare_slice8_AND2x2_0``   A=a0 B=nc Y=g                   I
+``spare_slice8_BUFx2_0``    A=a0 Y=r0                       Q
+``spare_slice8_XOR2x2_0``   A=a1 B=low Y=r1                 Q
+``spare_slice9_NAND2x1_0``  A=r0 B=r1 Y=n1                  Q
+``spare_slice9_NAND2x1_1``  A=a2 B=a3 Y=n2                  Q
+``spare_slice9_OAI22x1_0``  A1=a4 A2=low B1=a5 B2=low Y=n3  Q
+``spare_slice9_INVx2_0``    A=a6 Y=z6                       Q
+``spare_slice9_NOR2x1_0``   A=n1 B=n2 Y=y1                  Q
+``spare_slice9_NOR2x1_1``   A=n3 B=z6 Y=y2                  Q
+``spare_slice9_AO21x1_0``   A1=y1 A2=y2 B=a7 Y=w            Q
+``spare_slice9_INVx2_1``    A=w Y=nw                        Q
+``spare_slice9_OR2x2_0``    A=a8 B=nw Y=nc                  Q
+``spare_slice9_AND2x2_0``   A=r0 B=nc Y=g                   Q
+==========================  ==============================  ==========
+
+22 cells in two groups. No spare flop is used, so no clock net changes.
+Nets changed: the 18 inverted outputs of the two value registers, ``s`` and
+``t1`` of each lane, and the tie nets of slices 8 and 9 (24 in all), and 22
+new nets. Every other net must keep its wires.
+
+Timing. Estimates at SS with the spares' Liberty delays (RVT) and
+0.18 fF/um of wire, the figure of release 3.0's routed nets there:
+
+============================  ===========  ============  ==============================
+path                          release 3.0  planned 3.1   why
+============================  ===========  ============  ==============================
+bit 0, I (``s`` to D)         +100.2 ps    about +100    unchanged; ``s`` loses a load
+bit 8, Q (``s`` to D)         +125.2 ps    about +125    unchanged
+``nc`` to A3 and C1, I        new          about +155    6 gates, 26 um back
+``g`` to B2, I                new          about +160    7 gates
+``nc``, ``g``, Q              new          about +130    40 um runs and a repeater
+through ``a1`` of I           +87.7 ps     about +58     20 um branch, 5 fF on an SDFHx1
+through ``a0`` of I           +97.4 ps     about +65     two loads on one branch
+through ``a0``, ``a1`` of Q   +93.3 ps     about +63     repeated at 20 um
+through ``a2`` to ``a8``      +133.7 ps    above +80     branches of 20 to 43 um
+bit 1 (``z4_round_i``)        +69.1 ps     +69.1         no new load
+============================  ===========  ============  ==============================
+
+The block's worst setup path (``out_ready``, +6.2 ps here, +11.0 ps at
+sign-off) is not touched. Shift mode times the same D paths against 10 ns.
+Hold at FF: the new paths run through at least five gates and 20 um of
+wire from a register to the AO332, against release 3.0's +35.8 to +60.9 ps
+at the sample's D pins, so they cannot bind; ``s`` with one load fewer
+gains well under 1 ps, and the loaded sources only get slower.
+
+Layers. The removed wires of the changed nets use M1 (the router's pin
+access) to M4, and M5 on one of them (``a7`` of I). Those layers change in
+any case, so the new wires may use M2 to M5 and the vias V1 to V4, and
+nothing above M5. M6 to M9, V5 to V9 and every base layer (wells,
+implants, active, gate, V0) keep release 3.0's masks.
+
+Spare inventory after the fix: slice 8 keeps its two SDFHx1 and its tie;
+slice 9 keeps two SDFHx1, a BUFx2, an XOR2x2 and its tie; the other 25
+groups are untouched. 383 of the 405 spare cells stay, 27 ties among them.
+
+Sign-off configuration. ``signoff/lca_compact_eco.toml``, named
+``lca_compact-eco``, includes ``signoff/lca_compact.limits.toml`` and
+``signoff/lca_common.toml``, reads the patched copy through
+``eco/compact_design.json`` and the patched RTL's synthesis as
+``files.synth``, and freezes the layout against release 3.0's:
+
+==========  ============================================================
+key         value
+==========  ============================================================
+start       ``build/lca_compact/final.def``
+keep        ports, pins, pin_order, outline, base_layers, clock_tree
+layers      M1, V1, M2, V2, M3, V3, M4, V4, M5
+goals       cells_added, cells_removed, cells_moved, cells_resized: 0
+==========  ============================================================
+
+Verification. The bench with the second patch, whose saturate run reads
+``tests/cases/symmetric_clamp.txt`` too and must fail on release 3.0's RTL;
+the mutant draw on the patched RTL; a proof that release 3.1's input stage
+equals release 3.0's at every register and output but a lane that release
+3.0 sets to -128 (``make metal-rtl-equiv``, seen to fail on a copy that
+misses the rounded -128); the final netlist proved equal to the patched
+RTL; the ECO stage's own figures (router violations on the changed nets,
+slack at SS and hold at FF in both modes, the nets rerouted against the 24
+planned, cells moved); a layer-by-layer comparison of the two GDS files;
+and on the final layout the layout check with the spares of the fix named
+(seen to fail where a pin of the fix stays on its tie), the per-slice
+report, the SLVT share, the chain trace and the shift of all 16 chains at
+release 3.0's lengths, the unknown-state run on the final netlist, the
+static drop and the clock-pin slew.
+
+Targets: ``SIGNOFF PASS lca_compact-eco`` with the goals above and every
+limit of release 3.0; setup and hold met at SS and FF in both modes; 0
+router violations; no net rerouted beyond the 24 planned and the 22 new.
