@@ -43,7 +43,7 @@ done
 
 # SYNTHESIZED NETLIST
 python3 "$scripts/cell_models.py" "$out_dir/cells.v"
-simulate netlist -v "$out_dir/cells.v" "$netlist" --seed 1
+simulate netlist -v "$out_dir/cells.v" "$netlist" --seed 1 ${NETLIST_ARGS:-}
 verdict netlist $? pass
 
 # SELF-TEST
