@@ -171,3 +171,25 @@ diff -ruN a/tb/lca_tb.sv b/tb/lca_tb.sv
    endtask
  
    task automatic test_ready();
+diff -ruN a/tb/xcheck_tb.sv b/tb/xcheck_tb.sv
+--- a/tb/xcheck_tb.sv
++++ b/tb/xcheck_tb.sv
+@@ -27,6 +27,7 @@
+   logic ring_upd = 0;
+   logic ring_out;
+   logic [15:0] scan_out;
++  bit scan_stitched = $test$plusargs("scan_stitched");
+ 
+   lca dut (
+     .clk(clk),
+@@ -156,7 +157,9 @@
+       fail($sformatf("ring_out is %b during reset", ring_out));
+     else if ($isunknown(ring_out))
+       fail("ring_out is unknown");
+-    if ($isunknown(scan_out))
++    // In a netlist with its chains stitched, scan_out shows the last flop of each chain, which
++    // need not be reset in function mode.
++    if (!scan_stitched && $isunknown(scan_out))
+       fail($sformatf("scan_out is %b", scan_out));
+   end
+ 
