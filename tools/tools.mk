@@ -28,6 +28,8 @@ CHECK_THREADS ?= 4
 PNR_CHECK := $(PNR) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 # Timing settings of every hand-off session
 TIMING_HOOK := tools/timing_hook.tcl
+# Routing of a metal-only fix
+METAL_HOOK := tools/metal_hook.tcl
 EQUIV_RUN := tools/equiv.sh
 XCHECK_RUN := tools/xcheck.sh
 SCAN_SIM_RUN := tools/scan_sim.sh
