@@ -185,8 +185,12 @@ DESIGN ?= design.json
 equiv: $(LAYOUT_READY)
 	THREADS=$(CHECK_THREADS) $(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/final.v $(BUILD)/synth_stages $(RTL)
 
+# The unknown-state run takes the synthesized netlist, or with XCHECK_NETLIST a final one whose
+# chains are stitched.
+XCHECK_NETLIST ?= $(BUILD)/synth.v
+XCHECK_ARGS ?=
 xcheck: $(SYNTH_READY)
-	TB_DIR=$(TB_DIR) THREADS=$(CHECK_THREADS) $(XCHECK_RUN) $(BUILD)/xcheck $(BUILD)/synth.v $(RTL)
+	TB_DIR=$(TB_DIR) THREADS=$(CHECK_THREADS) NETLIST_ARGS="$(XCHECK_ARGS)" $(XCHECK_RUN) $(BUILD)/xcheck $(XCHECK_NETLIST) $(RTL)
 
 slvt: $(LAYOUT_READY)
 	@LAYOUT_DEF=$(BUILD)/final.def SLVT_LIMIT=$(SLVT_LIMIT) $(PNR_CHECK) scripts/slvt_share.tcl > $(BUILD)/slvt.log 2>&1; \
@@ -242,10 +246,11 @@ stage-power: $(LAYOUT_READY)
 	  | tee $(BUILD)/stage_power.txt
 
 # A release with spare cells names the settings that list them, and the utilization planned at
-# its floorplan.
+# its floorplan. A metal-only fix names the settings that list the spares it uses.
 SPARE_SETTINGS ?=
 PLANNED_UTILIZATION ?= 62.0
-LAYOUT_CHECK_ENV = SPARE_SETTINGS=$(SPARE_SETTINGS) PLANNED_UTILIZATION=$(PLANNED_UTILIZATION) LAGS=$(LAGS)
+SPARE_USE ?=
+LAYOUT_CHECK_ENV = SPARE_SETTINGS=$(SPARE_SETTINGS) SPARE_USE=$(SPARE_USE) PLANNED_UTILIZATION=$(PLANNED_UTILIZATION) LAGS=$(LAGS)
 # A trial metal-only fix with spare cells on the routed database, which it leaves as it is
 spare-trial: $(LAYOUT_READY)
 	@$(call layout,$(BUILD),spare_trial,flow/spare_trial.tcl) > $(BUILD)/spare_trial.out 2>&1; \
@@ -261,11 +266,12 @@ layout-check: $(LAYOUT_READY)
 # SIGN-OFF
 # The command judges the final layout; the own checks cover what it does not measure. Every
 # step runs, and the target fails if any of them failed.
-# Release 1.0 is judged first, unchanged, then release 1.1, the 1.6 GHz grade, release 2.1 and
-# release 3.0, each with its own configuration and the same checks on its own build.
+# Release 1.0 is judged first, unchanged, then release 1.1, the 1.6 GHz grade, release 2.1,
+# release 3.0 and release 3.1, each with its own configuration and the same checks on its own
+# build.
 OWN_CHECKS := layout-check slices slvt scan-sim xcheck equiv irdrop
 signoff: SHELL := /bin/bash
-signoff: final eco-final grade-final lp-final compact-final
+signoff: final eco-final grade-final lp-final compact-final metal-final
 	@failed=0; \
 	$(SIGNOFF) run signoff/lca.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; done; \
@@ -281,6 +287,10 @@ signoff: final eco-final grade-final lp-final compact-final
 	for check in $(OWN_CHECKS); do $(COMPACT_CHECK) $$check || { echo "FAIL release 3.0 $$check"; failed=1; }; done; \
 	$(MAKE) --no-print-directory compact-bad-spares || { echo "FAIL release 3.0 compact-bad-spares"; failed=1; }; \
 	$(COMPACT_CHECK) spare-trial || { echo "FAIL release 3.0 spare-trial"; failed=1; }; \
+	$(SIGNOFF) run signoff/lca_compact_eco.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(OWN_CHECKS); do $(METAL_CHECK) $$check || { echo "FAIL release 3.1 $$check"; failed=1; }; done; \
+	for check in metal-bad-spares metal-rtl-equiv metal-gds-layers; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL release 3.1 $$check"; failed=1; }; done; \
 	exit $$failed
 
 # LANDING CHECKS
@@ -289,7 +299,8 @@ signoff: final eco-final grade-final lp-final compact-final
 # detailed routes. A routed figure that misses (negative slack, an unrouted net, a router
 # violation) fails unless signoff/pending has a row lca:route:FIGURE for it,
 # lca-eco:route:FIGURE for release 1.1, lca_1600:route:FIGURE for the 1.6 GHz grade,
-# lca_1600_lp:route:FIGURE for release 2.1 or lca_compact:route:FIGURE for release 3.0.
+# lca_1600_lp:route:FIGURE for release 2.1, lca_compact:route:FIGURE for release 3.0 or
+# lca_compact-eco:route:FIGURE for release 3.1, whose figures come from its ECO stage.
 CI := build/ci
 PENDING := signoff/pending
 # Further tests, each a make target that runs after the others and counts as one test
@@ -332,12 +343,14 @@ ci_function = ( $(call ci_test,$(1),$(call signoff_partial,$(FUNCTION_ONLY),ci-$
 ci: SHELL := /bin/bash
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI) build/signoff
-	@$(MAKE) --no-print-directory eco-src grade-src lp-src > $(CI)/sources.log 2>&1
+	@$(MAKE) --no-print-directory eco-src grade-src lp-src metal-src > $(CI)/sources.log 2>&1
 	@$(call ci_function,function,signoff/lca.toml) & \
 	$(call ci_function,eco_function,signoff/lca_eco.toml) & \
 	$(call ci_function,grade_function,signoff/lca_1600.toml) & \
 	$(call ci_function,lp_function,signoff/lca_1600_lp.toml) & \
-	( $(call ci_test,lp_lockstep,$(MAKE) lp-lockstep); $(call ci_test,lp_rtl_equiv,$(LP_RTL_EQUIV_RUN)) ) > $(CI)/lp_lockstep.status 2>&1 & \
+	$(call ci_function,metal_function,signoff/lca_compact_eco.toml) & \
+	( $(call ci_test,lp_lockstep,$(MAKE) lp-lockstep); $(call ci_test,lp_rtl_equiv,$(LP_RTL_EQUIV_RUN)); \
+	  $(call ci_test,metal_rtl_equiv,$(METAL_RTL_EQUIV_RUN)) ) > $(CI)/lp_lockstep.status 2>&1 & \
 	$(call ci_test,route,$(call route_misses,route,$(BUILD)/route_figures.txt,lca)); \
 	$(call ci_test,early,$(call signoff_partial,--early $(BUILD)/place.def,ci-early)); \
 	$(call ci_test,layout,$(call check_layout,$(BUILD)/floorplan.def,floorplan) && $(call check_layout,$(BUILD)/place.def,place)); \
@@ -355,6 +368,11 @@ ci:
 	$(call ci_test,compact_bad_spares,$(COMPACT_BAD_SPARES)); \
 	$(call ci_test,compact_spare_trial,$(COMPACT_CHECK) spare-trial); \
 	$(call ci_test,compact_equiv,$(MAKE) compact-final && $(COMPACT_CHECK) equiv); \
+	$(call ci_test,metal_route,$(call route_misses,compact-metal,$(METAL)/metal_figures.txt,lca_compact-eco)); \
+	$(call ci_test,metal_layout,$(MAKE) metal-layout-check); \
+	$(call ci_test,metal_bad_spares,$(METAL_BAD_SPARES)); \
+	$(call ci_test,metal_gds_layers,$(METAL_GDS_LAYERS)); \
+	$(call ci_test,metal_equiv,$(METAL_CHECK) equiv); \
 	wait; cat $(CI)/*function.status $(CI)/lp_lockstep.status
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 
@@ -365,7 +383,8 @@ ifeq ($(BUILD),build/lca)
 # synthesis is the reference for equivalence. Stages keep content stamps as above.
 ECO := build/lca_eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1's patches, named, since eco/ also holds those of release 3.1
+ECO_PATCHES := eco/bench.patch eco/drop_record.patch
 ECO_RTL := $(sort $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL) $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES))))
 
 define eco_stamp
@@ -667,7 +686,124 @@ compact-stage-power: compact-final
 .PHONY: compact-spare-trial
 compact-spare-trial: compact-final
 	@$(COMPACT_CHECK) spare-trial
+
+# RELEASE 3.1
+# The symmetric clamp of the corrected sample as a metal-only ECO on release 3.0's routed
+# database, which the rules above still build unchanged. The two patches apply to a copy of
+# release 3.0's sources (release 2.1's), and the copy's synthesis is the reference for
+# equivalence.
+METAL := build/lca_compact_eco
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := eco/symmetric_clamp.patch eco/symmetric_clamp_bench.patch
+METAL_RTL := $(patsubst $(LP_SRC)/%,$(METAL_SRC)/%,$(LP_RTL))
+METAL_SIGNOFF := build/signoff/lca_compact-eco
+
+define metal_stamp
+$(METAL)/$(1).sums: FORCE | $(3)
+	@mkdir -p $(METAL)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call metal_stamp,src,$(RTL) $(wildcard tb/*) $(LP_PATCHES) $(METAL_PATCHES)))
+
+.PHONY: metal-src metal-synth
+metal-src: $(METAL_SRC)/applied
+$(METAL_SRC)/applied: $(METAL)/src.sums $(LP_SRC)/applied
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC) && cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -s -d $(METAL_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+METAL_MAKE = $(COMPACT_MAKE) BUILD=$(METAL) RTL="$(METAL_RTL)" TB_DIR=$(METAL_SRC)/tb DESIGN=eco/compact_design.json
+
+metal-synth: metal-src
+	$(METAL_MAKE) synth
+
+# The fix on release 3.0's final database, written as the final layout
+$(eval $(call metal_stamp,metal,$(COMPACT)/final.odb $(FUNC_SDC) constraints/grade_1600.sdc $(SHIFT_SDC) $(SETTINGS) flow/compact.tcl flow/grade_1600.tcl flow/lp_1600.tcl $(BACKEND) flow/compact_metal.tcl flow/symmetric_clamp.tcl $(METAL_HOOK),$(COMPACT)/final.def))
+$(eval $(call metal_stamp,gds,$(METAL)/final.def flow/gds_merge.py,$(METAL)/final.def))
+$(eval $(call metal_stamp,picture,$(METAL)/final.def flow/picture.tcl,$(METAL)/final.def))
+$(eval $(call metal_stamp,region,$(METAL)/final.def flow/metal_picture.tcl flow/symmetric_clamp.tcl,$(METAL)/final.def))
+
+.PHONY: compact-metal metal-final metal-check metal-handoff metal-rtl-equiv
+compact-metal: $(METAL)/final.def
+metal-final: $(METAL)/final.def $(METAL)/final.gds $(METAL)/final.png $(METAL)/region.png metal-synth
+$(METAL)/final.def: $(METAL)/metal.sums
+	RELEASED_DB=$(COMPACT)/final.odb METAL_SETTINGS=flow/symmetric_clamp.tcl METAL_HOOK=$(METAL_HOOK) GRADE_SETTINGS=flow/compact.tcl \
+	  FUNC_SDC="constraints/grade_1600.sdc $(FUNC_SDC)" $(call layout,$(METAL),metal,flow/compact_metal.tcl) > $(METAL)/metal.out
+	@grep -A40 '^Timing before' $(METAL)/metal.out
+
+$(METAL)/final.gds: $(METAL)/gds.sums
+	$(STREAM) flow/gds_merge.py $(METAL)/final.def $@ > $(METAL)/gds.log
+
+$(METAL)/final.png: $(METAL)/picture.sums
+	BUILD_DIR=$(METAL) $(DRAW) -log $(METAL)/picture.log flow/picture.tcl > /dev/null
+
+# The changed region with the wires of the fix alone, for the run record
+$(METAL)/region.png: $(METAL)/region.sums
+	BUILD_DIR=$(METAL) METAL_SETTINGS=flow/symmetric_clamp.tcl $(DRAW) -log $(METAL)/region.log flow/metal_picture.tcl > /dev/null
+
+METAL_CHECK = $(METAL_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(METAL_SIGNOFF)/parasitics/SS.spef \
+  XCHECK_NETLIST=$(METAL)/final.v XCHECK_ARGS=+scan_stitched \
+  LIMITS=signoff/lca_compact.limits.toml STAGE_SPEF=$(METAL_SIGNOFF)/parasitics/TT.spef SPARE_USE=flow/symmetric_clamp.tcl \
+  HANDOFF_SPEF=$(METAL_SIGNOFF)/parasitics SIGNOFF_REPORT=$(METAL_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_metal.rst
+
+# The layout check must fail on a copy of the final layout where a pin of the fix is left on its
+# group's tie, and on one where a pin that the fix leaves on the tie is cut off it.
+metal_bad_layout = $(STREAM) scripts/retie_spare.py $(METAL)/final.def flow/symmetric_clamp.tcl $(METAL)/bad_$(1).def $(1) \
+  && ! LAYOUT_DEF=$(METAL)/bad_$(1).def STAGE=route SPARE_SETTINGS=flow/compact.tcl SPARE_USE=flow/symmetric_clamp.tcl \
+    OUTLINE=$(COMPACT)/outline.tcl PLANNED_UTILIZATION=67.8 LAGS=$(LAGS) $(PNR_CHECK) scripts/check_layout.tcl > $(METAL)/bad_$(1).out 2>&1 \
+  && grep '^FAIL spare_use' $(METAL)/bad_$(1).out \
+  && echo "PASS the layout check fails on a layout where $(2)" \
+  || { echo "FAIL the layout check passed a layout where $(2)"; exit 1; }
+METAL_BAD_SPARES = $(call metal_bad_layout,retie,a pin of the fix is left on its tie) \
+  && $(call metal_bad_layout,cut,a pin meant to stay tied is cut off)
+
+.PHONY: metal-bad-spares metal-layout-check
+metal-bad-spares: metal-final
+	@$(METAL_BAD_SPARES)
+
+metal-layout-check: metal-final
+	@$(METAL_CHECK) layout-check
+
+# Release 3.1's input stage proved against release 3.0's: every register and output equal, but
+# a sample lane that release 3.0 sets to -128, which is -127. The proof must fail on a copy
+# whose clamp misses the rounded -128.
+METAL_RTL_EQUIV := $(METAL)/rtl_equiv
+METAL_RTL_EQUIV_RUN = rm -rf $(METAL_RTL_EQUIV) && mkdir -p $(METAL_RTL_EQUIV) \
+  && scripts/clamp_equiv/run.sh $(LP_SRC)/rtl $(METAL_SRC)/rtl $(METAL_RTL_EQUIV)/proof \
+  && cp -r $(METAL_SRC)/rtl $(METAL_RTL_EQUIV)/bad_rtl \
+  && sed -i "s/if (value < -10'sd127) begin/if (value < -10'sd128) begin/" $(METAL_RTL_EQUIV)/bad_rtl/lca_input.sv \
+  && [ $$(diff $(METAL_SRC)/rtl/lca_input.sv $(METAL_RTL_EQUIV)/bad_rtl/lca_input.sv | grep -c '^>') = 1 ] \
+  && ! scripts/clamp_equiv/run.sh $(LP_SRC)/rtl $(METAL_RTL_EQUIV)/bad_rtl $(METAL_RTL_EQUIV)/bad \
+  && echo "PASS the proof fails on a copy whose clamp misses the rounded -128" \
+  || { echo "FAIL release 3.1's input stage against release 3.0's, see $(METAL_RTL_EQUIV)"; exit 1; }
+metal-rtl-equiv: metal-src
+	@$(METAL_RTL_EQUIV_RUN)
+
+# The layers that differ between release 3.0's GDS and release 3.1's, which must all be metal
+# or via layers of the fix; the comparison must fail on release 2.1's GDS against release 3.0's.
+METAL_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5
+METAL_GDS_LAYERS = { $(STREAM) scripts/gds_layers.py $(COMPACT)/final.gds $(METAL)/final.gds $(METAL_LAYERS) > $(METAL)/gds_layers.txt; \
+    status=$$?; tail -3 $(METAL)/gds_layers.txt; [ $$status = 0 ]; } \
+  && { ! $(STREAM) scripts/gds_layers.py $(LP)/final.gds $(COMPACT)/final.gds $(METAL_LAYERS) > $(METAL)/gds_layers_bad.txt 2>&1; } \
+  && grep -q '^FAIL gds_layers' $(METAL)/gds_layers_bad.txt \
+  && echo "PASS the comparison fails on release 2.1's GDS against release 3.0's" \
+  || { echo "FAIL layer comparison of release 3.0's and release 3.1's GDS, see $(METAL)/gds_layers.txt"; exit 1; }
+
+.PHONY: metal-gds-layers
+metal-gds-layers: metal-final
+	@$(METAL_GDS_LAYERS)
+
+metal-check: metal-final
+	@failed=0; for check in $(OWN_CHECKS); do $(METAL_CHECK) $$check || { echo "FAIL release 3.1 $$check"; failed=1; }; done; \
+	$(MAKE) --no-print-directory metal-bad-spares || { echo "FAIL release 3.1 metal-bad-spares"; failed=1; }; \
+	$(MAKE) --no-print-directory metal-rtl-equiv || { echo "FAIL release 3.1 metal-rtl-equiv"; failed=1; }; \
+	$(MAKE) --no-print-directory metal-gds-layers || { echo "FAIL release 3.1 metal-gds-layers"; failed=1; }; exit $$failed
+
+metal-handoff: metal-final
+	$(METAL_CHECK) handoff
 endif
 
 clean:
-	rm -rf $(BUILD) build/lca_eco build/lca_1600 build/lca_1600_lp build/lca_compact
+	rm -rf $(BUILD) build/lca_eco build/lca_1600 build/lca_1600_lp build/lca_compact build/lca_compact_eco

@@ -361,6 +361,62 @@ if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
     }
   }
   set expected [expr {1 + [tcl::mathop::+ {*}[dict values $spare_cells]]}]
+
+  # A metal-only fix names the spares that it uses and the pins that it wires. Those pins must
+  # be off the tie, on a net with a driver and a load, and every other pin stays as placed.
+  set used {}
+  if {[info exists ::env(SPARE_USE)] && $::env(SPARE_USE) ne ""} {
+    source $::env(SPARE_USE)
+    foreach {lane gates} $clamp_gates {
+      foreach gate $gates {
+        lassign $gate name master pins
+        dict set used $name $pins
+      }
+    }
+  }
+  set used_faults 0
+  set used_found 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $used $name]} {
+      continue
+    }
+    incr used_found
+    regexp {^spare_([a-z]+[0-9]*)_} $name -> group
+    set low [$block findNet spare_${group}_lo]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set wanted [expr {[dict exists $used $name $pin] ? [dict get $used $name $pin] : "low"}]
+      if {$wanted eq "low"} {
+        set ok [expr {[$iterm isInputSignal] ? $net eq $low : $net eq "NULL"}]
+      } elseif {$net eq "NULL" || $net eq $low} {
+        set ok 0
+      } else {
+        set drivers 0
+        set loads 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            incr drivers
+          } elseif {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+        set ok [expr {$drivers == 1 && $loads >= 1}]
+      }
+      if {!$ok} {
+        incr used_faults
+        puts "  used spare $name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], wanted $wanted"
+      }
+    }
+  }
+  if {[dict size $used]} {
+    verdict [expr {$used_found == [dict size $used] && $used_faults == 0}] spare_use \
+      "$used_found of [dict size $used] spares of the fix found, $used_faults pins not as the fix wires them"
+  }
   set missing {}
   set tie_faults 0
   set far_groups {}
@@ -387,6 +443,9 @@ if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
       continue
     }
     foreach cell $cells {
+      if {[dict exists $used [$cell getName]]} {
+        continue
+      }
       foreach iterm [$cell getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
           continue
@@ -441,7 +500,7 @@ if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
   }
   verdict [expr {![llength $missing] && ![llength $unknown]}] spare_groups \
     "[expr {[dict size $groups] - [llength $missing]}] of [dict size $groups] groups of $expected cells[expr {[llength $missing] ? ", missing or short: [join $missing {, }]" : ""}][expr {[llength $unknown] ? ", unknown: $unknown" : ""}]"
-  verdict [expr {$tie_faults == 0}] spare_ties "$tie_faults spare pins off their group's tie-low net or outputs not open"
+  verdict [expr {$tie_faults == 0}] spare_ties "$tie_faults pins of [expr {[dict size $used] ? "the unused spares" : "spare cells"}] off their group's tie-low net or outputs not open"
   verdict [expr {![llength $far_groups]}] spare_places "groups outside the box of the registers they serve: [expr {[llength $far_groups] ? $far_groups : "none"}]"
 
   # Reach: every register within spare_reach um (Manhattan) of a group's tie cell

@@ -1,0 +1,47 @@
+# Release 3.1: the symmetric clamp of the corrected sample as a metal-only ECO on release 3.0's
+# final layout, judged against release 3.0's limits. make metal-src writes the patched copy
+# that eco/compact_design.json names.
+include = ["signoff/lca_compact.limits.toml", "signoff/lca_common.toml"]
+name = "lca_compact-eco"
+design = "eco/compact_design.json"
+
+[vars]
+layout = "build/lca_compact_eco"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Only spare cells change their connections, and only wires and vias of the layers below
+# differ, so the chip keeps release 3.0's base layers and every mask under them.
+[frozen]
+start = "build/lca_compact/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+reason = "a metal-only change with 22 of release 3.0's spare cells: the changed nets are routed anew on M2 to M5, with the router's pin access on M1, and their old wires lay on M1 to M5; no spare flop is used, so the clock tree is release 3.0's"
+
+# TARGETS OF THE CHANGE
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1600.sdc", "constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
