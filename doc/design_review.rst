@@ -617,3 +617,166 @@ confirmed. The rows below keep the faults, with the runs that answer them.
      - Added to the plan. Tracks are not the limit; run 21's global routes
        overflowed only at the banks' lowest pins in the channels.
      - run 21
+
+Release 3.1
+-----------
+
+The plan of release 3.1 (plan, Release 3.1: symmetric clamp) was reviewed by
+one reviewer who had only the specification, the plan's section and release
+3.0's case table. The reviewer worked through a value that rounds to -128
+by a tie to even, -128 before rounding at shift 0, values far below -128,
++127 and +128, -127 and -126.5, on I and Q, and modelled the section's gates
+over every 9-bit ``z`` with ``r`` 0 and 1: bit 0 and the sample came out as
+release 3.1 needs in every case, ``u`` implies the clamp, and lane Q's
+repeated sources give the same ``nc`` and ``g``. The inventory and net counts
+were confirmed. The rows keep the faults, with the runs that answer them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - A pin of the fix left on its tie, or a pin meant to stay tied (the
+       OAI22s' A2 and B2, the XOR2's B, every pin of the unused spares)
+       cut off it: the plan's layout check only looked one way, and
+       simulation can't see either fault.
+     - major
+     - The layout check holds every pin of a used spare to the settings
+       (off the tie on a net with one driver and a load, or on the tie),
+       and every unused spare on its tie. It must fail on a copy with a
+       pin of the fix left on the tie and on a copy with a tied pin cut
+       off. The ECO stage destroys the whole wire of each tie net it
+       changes, so no stub of an old strap is left, and the wiring check
+       by metal alone finds no open, dead end or ring.
+     - layout check (``spare_use``, ``spare_ties``), ``make
+       metal-bad-spares``, ECO stage (wiring faults), run 24
+   * - D2
+     - No full DRC, LVS or antenna check was named, and router violations
+       were counted only on the changed nets.
+     - major
+     - The ECO stage counts the router's violations and the antenna
+       violations on the whole block and the wiring faults by metal
+       alone, and its landing check fails on any. Sign-off's DRC runs on
+       its sampled windows, and the run record says whether they hold the
+       changed nets. LVS is not run: the flow's LVS fails on this machine
+       and an LVS from LEF views gives false opens; the frozen check, the
+       wiring check and the netlist proofs stand in, and the README lists
+       it.
+     - ECO stage figures, sign-off ``drc`` and ``frozen``, run 24
+   * - D3
+     - Production test: capture of ``bc_sample[0]`` and ``[8]`` changes for
+       ``z <= -128``, release 3.0's patterns expect the old bit, the new
+       gates are not in the fault list, and the AO332's C product
+       (``nc & u``) is now always 0, so its faults can't be tested.
+     - major
+     - The project writes no test patterns. The integration notes tell the
+       chip to regenerate or re-simulate its patterns on release 3.1's
+       netlist and list the faults that became untestable.
+     - integration notes, Release 3.1
+   * - D4
+     - Hold: the shortest new paths pass one spare gate (``a8`` through
+       the OR2 to A3 and C1, ``a0`` through the AND2 to B2), not five; and
+       ``t1`` loses a load as ``s`` does.
+     - minor
+     - The plan says so. Each new path is an existing start with at least
+       one gate and 25 um of wire more; the ECO stage and sign-off give
+       hold at FF.
+     - ECO stage, sign-off timing
+   * - D5
+     - ``g`` arrives one AND2 after ``nc`` yet was shown with more slack;
+       "bit 8" is lane Q's bit 0; lane Q's ``nc`` and ``g`` (about +130)
+       could become that bit's worst path.
+     - minor
+     - Corrected in the table. The ECO stage reads lane Q's bit 0 at
+       +75 ps: its worst path is now ``nc`` of lane Q, as the review
+       expected.
+     - ECO stage, run 24
+   * - D6
+     - The stage's worst path moves to ``a1`` of lane I (about +58), and
+       the OR2 at D (about 5 ps left) is too thin for an estimate rather
+       than not fitting; wire resistance on 40 um runs was left out.
+     - minor
+     - Worded so; sign-off's extraction decides.
+     - sign-off timing
+   * - D7
+     - In shift the sample flops take SI, so the new D logic is not
+       captured there; what shift does see is the rerouted ``a`` nets,
+       some of which also feed a chain's SI.
+     - minor
+     - The plan says so. The chain trace and the shift of all 16 chains
+       run on the final netlist, and shift-mode hold is timed at SS and FF.
+     - scan-sim, sign-off timing
+   * - D8
+     - A detour inside the planned nets could eat the margins and still
+       pass; coupling to untouched nets is not covered.
+     - minor
+     - The run record gives the routed wire of the fix by layer and the
+       slack of each changed path. No limit asks for crosstalk, and
+       sign-off's timing does not model it; the README lists it.
+     - run 24
+   * - D9
+     - The route mode was not stated: a branch added to old wires would not
+       remove ``a7``'s M5 wire, and M1 was in the layer list.
+     - minor
+     - The stage destroys and reroutes the whole of each changed net, so
+       the old wires, M5 on ``a7`` of lane I among them, go; M1 carries the
+       router's pin access. The GDS comparison lists every layer,
+       LISD, LIG and V0 included.
+     - GDS layer comparison
+   * - D10
+     - The logic holds only because values below -256 arrive clipped into
+       -256..-129 and because ``u`` is ``z8 & ~z7 & (...)``; neither was
+       written down.
+     - minor
+     - The plan states the 9-bit clip of the stage before and ``u``'s
+       form, and the ECO script checks by query that C2's gate is an AND of
+       ``z8`` and ``a7``.
+     - ECO stage's form check, equivalence
+   * - D11
+     - The RTL proof's statement did not say what the changed lanes become.
+     - minor
+     - Stated per lane: ``lane' = (lane == -128) ? -127 : lane``, every
+       other register equal. The failing copy clamps below -128 only, so
+       it misses both ``z = -128, r = 0`` and ``z = -129, r = 1``.
+     - ``make metal-rtl-equiv``
+   * - D12
+     - The new case table's contents and the handling of release 3.0's
+       ten -128 rows were not given.
+     - minor
+     - The bench reads release 3.0's table with an expected -128 standing
+       for -127 and checks the model against it; the new table has 56
+       rows on both lanes and all four channels.
+     - bench run ``saturate``
+   * - D13
+     - The specification still gave one ``sat`` for the sample and the
+       bank entries, and no clock line for releases 3.0 and 3.1.
+     - minor
+     - ``doc/interface.rst`` states the sample's clamp once, marked as
+       present from release 3.1, keeps ``sat(v, 32)`` for the entries,
+       and names the clock of releases 3.0 and 3.1.
+     - specification
+   * - D14
+     - "Nothing else changes at any port or register" is wrong: the sums
+       and ``out_data`` follow the samples.
+     - minor
+     - Reworded: no other rule changes.
+     - plan
+   * - D15
+     - ``files.synth`` is a new synthesis while the layout carries the ECO
+       netlist; the DEF digest is given by its first 8 digits.
+     - minor
+     - Sign-off's ``equiv`` and the own equivalence compare the ECO's final
+       netlist with that synthesis and sign-off's ``rtl`` with the patched
+       RTL. The run record gives the full digests.
+     - sign-off ``equiv``, ``rtl``, run 24
+   * - D16
+     - The form check did not verify that B3 is ``~r`` or what C2 is.
+     - minor
+     - The script checks that B3 is the rounding register's output and
+       that C2 comes from an AND with ``a7`` and an inverter on ``a8``.
+     - ECO stage's form check

@@ -12,6 +12,7 @@ from. ``LAGS`` is 15, chosen from the first synthesis (see ``runs/``), and
 
 All numbers are two's complement. ``round`` is rounding to nearest with ties
 to even, and ``sat(v, n)`` clamps ``v`` to the signed ``n``-bit range.
+``clamp(v)`` clamps ``v`` to -127..127.
 
 Ports
 -----
@@ -29,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.5 GHz (667 ps); 1.6 GHz (625 ps) in releases 2.0 and 2.1
+     - core clock, 1.5 GHz (667 ps); 1.6 GHz (625 ps) from release 2.0
    * - ``rst_n``
      - in
      - 1
@@ -174,11 +175,15 @@ With the sample ``x`` and the active phasor ``p`` of its channel:
 
    yi = xi * pi + xq * pq                        (25 bits, exact)
    yq = xq * pi - xi * pq
-   zi = sat(round(yi / 2**shift), 8)
-   zq = sat(round(yq / 2**shift), 8)
+   zi = clamp(round(yi / 2**shift))              from release 3.1
+   zq = clamp(round(yq / 2**shift))
 
 ``shift`` is the ring setting (0 to 24). Rounding applies when ``shift`` is at
-least 1, with ties to even on the integer result.
+least 1, with ties to even on the integer result. From release 3.1 the clamp
+is symmetric, so the code -128 never reaches the lag products: a rounded
+value below -127 gives -127, a rounded -128 from a tie to even included. Up
+to release 3.0 it was ``sat(round(yi / 2**shift), 8)``, which gives -128 for
+every rounded value below -127.
 
 Lag products. For each channel, samples are numbered from the channel's last
 shot start (index 0). Lag ``k`` of sample ``n`` is

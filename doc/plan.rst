@@ -1338,8 +1338,8 @@ taken release 3.0's base layers. After rounding, each of I and Q is
 saturated to -127..127 in place of -128..127, so the code -128 never leaves
 the input stage. A strong echo that clips on both sides then has no mean
 offset, and the lag sums no longer integrate one into a line at zero
-Doppler. Every other sample is corrected as before, and nothing else
-changes at any port or register.
+Doppler. Every other sample is corrected as before, and no other rule
+changes.
 
 The frozen RTL and scripts of release 3.0 stay as they are, and make still
 rebuilds its database (final DEF md5 47505042). The RTL change is
@@ -1355,9 +1355,10 @@ own extraction on release 3.0's final database as rebuilt in run 24, at
 625 ps; sign-off's extraction decides.
 
 Logic. Let ``z`` be the 9-bit value register of the stage before the
-broadcast sample (``u_input.z4_i`` and ``z4_q``), ``r`` the rounding bit and
-``a0`` to ``a8`` the registers' inverted outputs (the scan flop has only
-QN). The broadcast sample is ``sat(z + r)``, and release 3.1 differs from
+broadcast sample (``u_input.z4_i`` and ``z4_q``), which holds the shifted
+value clipped to -256..255, ``r`` the rounding bit and ``a0`` to ``a8`` the
+registers' inverted outputs (the scan flop has only QN). The broadcast
+sample is ``sat(z + r)``, and release 3.1 differs from
 release 3.0 only where release 3.0 gives ``0x80``, that is for
 ``z + r <= -128``, where bit 0 must be 1. Bit 0 may be forced to 1 wherever
 it is 1 already, which holds for ``z = -128`` with ``r = 1`` (the sample is
@@ -1374,17 +1375,17 @@ before, so the new gates stay off the adder's path. Leaving out ``r`` also
 keeps the most critical register of the stage (``z4_round_i``, +69.1 ps
 through bit 1) free of new load.
 
-The straightforward form, an OR at bit 0's D pin, does not fit. The
-nearest spare group lies 26 um from ``bc_sample[0]``. A detour of about
-60 um through an OR2 would cost the inverter that drives D about 35 ps and
-the OR2 about 60 ps, against 100.2 ps of slack. The fix therefore enters
+The straightforward form, an OR at bit 0's D pin, leaves too little to rely
+on an estimate. The nearest spare group lies 26 um from ``bc_sample[0]``. A
+detour of about 60 um through an OR2 would cost the inverter that drives D
+about 35 ps and the OR2 about 60 ps, against 100.2 ps of slack. The fix therefore enters
 the gate ahead of that inverter. In release 3.0's netlist bit 0 of each
 lane is ``~X``, with ``X`` an AO332 (``_13164_`` for I, ``_13182_`` for Q):
 
 .. code-block:: none
 
    X = s & t1 & t1  |  s & a0 & ar  |  s & u       (pins A1 A2 A3, B1 B2 B3, C1 C2)
-   t1 = z0 & r,  s = ~(positive saturation),  u = z8 & ~z7 & (...) (negative saturation)
+   t1 = z0 & r,  s = ~(positive saturation),  u = z8 & ~z7 & (r, z0 to z6) (negative saturation)
 
 Three pins move: A3 from ``t1`` to ``nc``, B2 from ``a0`` to ``g`` and C1
 from ``s`` to ``nc``. Then
@@ -1393,11 +1394,14 @@ from ``s`` to ``nc``. Then
 
    X' = s & t1 & nc  |  s & g & ar  |  nc & u  =  nc & X      (u implies clamp, so nc & u = 0)
 
-and bit 0 becomes ``~X | clamp``, which is release 3.1's bit 0. The
-critical input ``s`` (A1, B1 at +100.2 ps) keeps its pins and loses one
-load. The ECO script checks this form by query before it changes anything:
-the D pin's driver is an inverter, its input comes from an AO332 whose A1,
-B1 and C1 share a net, whose A2 and A3 share a net, and whose B2 is ``a0``.
+and bit 0 becomes ``~X | clamp``, which is release 3.1's bit 0. Only
+``u``'s factor ``z8 & ~z7`` matters here, since it alone makes ``u`` imply the
+clamp. The critical input ``s`` (A1, B1 at +100.2 ps) keeps its pins and
+loses one load, as ``t1`` does. The ECO script checks this form by query
+before it changes anything: the D pin's driver is an inverter, its input
+comes from an AO332 whose A1, B1 and C1 share a net, whose A2 and A3 share
+a net, whose B2 is ``a0`` and B3 the rounding register's output, and whose
+C2 comes from an AND with ``a7`` and an inverter on ``a8``.
 
 Spare cells. Lane I takes slice 8's group, 20 to 26 um from the lane's
 registers and its AO332. Lane Q takes slice 9's group, 37 to 43 um away,
@@ -1444,9 +1448,9 @@ Timing. Estimates at SS with the spares' Liberty delays (RVT) and
 path                          release 3.0  planned 3.1   why
 ============================  ===========  ============  ==============================
 bit 0, I (``s`` to D)         +100.2 ps    about +100    unchanged; ``s`` loses a load
-bit 8, Q (``s`` to D)         +125.2 ps    about +125    unchanged
+bit 0 of Q (``s`` to D)       +125.2 ps    about +125    unchanged, but ``nc`` of Q binds
 ``nc`` to A3 and C1, I        new          about +155    6 gates, 26 um back
-``g`` to B2, I                new          about +160    7 gates
+``g`` to B2, I                new          about +135    ``nc`` and an AND2
 ``nc``, ``g``, Q              new          about +130    40 um runs and a repeater
 through ``a1`` of I           +87.7 ps     about +58     20 um branch, 5 fF on an SDFHx1
 through ``a0`` of I           +97.4 ps     about +65     two loads on one branch
@@ -1455,17 +1459,24 @@ through ``a2`` to ``a8``      +133.7 ps    above +80     branches of 20 to 43 um
 bit 1 (``z4_round_i``)        +69.1 ps     +69.1         no new load
 ============================  ===========  ============  ==============================
 
-The block's worst setup path (``out_ready``, +6.2 ps here, +11.0 ps at
-sign-off) is not touched. Shift mode times the same D paths against 10 ns.
-Hold at FF: the new paths run through at least five gates and 20 um of
-wire from a register to the AO332, against release 3.0's +35.8 to +60.9 ps
-at the sample's D pins, so they cannot bind; ``s`` with one load fewer
-gains well under 1 ps, and the loaded sources only get slower.
+The stage's worst path moves from bit 1 (+69.1 ps) to those through ``a1``
+of lane I, about +58 ps; the estimates leave out the resistance of the
+40 um runs, and sign-off's extraction decides. The block's worst setup path
+(``out_ready``, +6.2 ps here, +11.0 ps at sign-off) is not touched. In shift
+the sample flops take SI, so the new D logic is not captured there; what
+shift does see is the rerouted ``a`` nets, some of which also carry a chain
+to an SI pin. Hold at FF: the shortest new paths pass one spare gate
+(``a8`` through the OR2 to A3 and C1, ``a0`` through the AND2 to B2), each an
+existing start with at least 25 um of wire and a gate more, against release
+3.0's +35.8 to +60.9 ps at the sample's D pins, so they cannot bind; ``s`` and
+``t1`` with one load fewer gain well under 1 ps, and the loaded sources only
+get slower.
 
-Layers. The removed wires of the changed nets use M1 (the router's pin
-access) to M4, and M5 on one of them (``a7`` of I). Those layers change in
-any case, so the new wires may use M2 to M5 and the vias V1 to V4, and
-nothing above M5. M6 to M9, V5 to V9 and every base layer (wells,
+Layers. The stage destroys the whole wire of each changed net and routes it
+again, so no stub of an old wire stays. The removed wires use M1 (the
+router's pin access) to M4, and M5 on one of them (``a7`` of I). Those
+layers change in any case, so the new wires may use M2 to M5 and the vias
+V1 to V4, with pin access on M1, and nothing above M5. M6 to M9, V5 to V9 and every base layer (wells,
 implants, active, gate, V0) keep release 3.0's masks.
 
 Spare inventory after the fix: slice 8 keeps its two SDFHx1 and its tie;
@@ -1490,14 +1501,16 @@ goals       cells_added, cells_removed, cells_moved, cells_resized: 0
 Verification. The bench with the second patch, whose saturate run reads
 ``tests/cases/symmetric_clamp.txt`` too and must fail on release 3.0's RTL;
 the mutant draw on the patched RTL; a proof that release 3.1's input stage
-equals release 3.0's at every register and output but a lane that release
-3.0 sets to -128 (``make metal-rtl-equiv``, seen to fail on a copy that
-misses the rounded -128); the final netlist proved equal to the patched
-RTL; the ECO stage's own figures (router violations on the changed nets,
-slack at SS and hold at FF in both modes, the nets rerouted against the 24
-planned, cells moved); a layer-by-layer comparison of the two GDS files;
+equals release 3.0's at every register and output, with each sample lane
+``(lane == -128) ? -127 : lane`` (``make metal-rtl-equiv``, seen to fail on
+a copy that clamps below -128 only, which misses both ``z = -128, r = 0``
+and ``z = -129, r = 1``); the final netlist proved equal to the patched
+RTL; the ECO stage's own figures (router and antenna violations on the
+whole block, wiring faults by metal alone, slack at SS and hold at FF in
+both modes, the nets rerouted against the 24 planned, cells moved); a layer-by-layer comparison of the two GDS files;
 and on the final layout the layout check with the spares of the fix named
-(seen to fail where a pin of the fix stays on its tie), the per-slice
+(seen to fail where a pin of the fix stays on its tie and where a pin meant
+to stay tied is cut off), the per-slice
 report, the SLVT share, the chain trace and the shift of all 16 chains at
 release 3.0's lengths, the unknown-state run on the final netlist, the
 static drop and the clock-pin slew.
@@ -1505,3 +1518,15 @@ static drop and the clock-pin slew.
 Targets: ``SIGNOFF PASS lca_compact-eco`` with the goals above and every
 limit of release 3.0; setup and hold met at SS and FF in both modes; 0
 router violations; no net rerouted beyond the 24 planned and the 22 new.
+
+After review. The review's rows D1 to D16 in the design review changed the
+plan in these places: the layout check holds the fix's spares both ways;
+the ECO stage counts router, antenna and wiring faults on the whole block;
+the integration notes tell the chip to regenerate its test patterns; the
+hold, shift and slack reasoning and the ``g`` row were corrected; the clip
+of ``z`` and the form of ``u`` are written out and checked by query; the
+route mode is stated; and the proof's statement names the new lanes. The
+first ECO runs then showed that the router promotes the new nets to M6 and
+M7 by slack and may move an untouched net to make way; the stage now holds
+the fix's nets to M2 to M5, routes them first without timing, and lets no
+net with wire in the fix's box give way (run 24).
