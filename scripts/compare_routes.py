@@ -56,7 +56,9 @@ def main():
     new = [name for name in changed if name not in before]
     print(f"nets rerouted {len(changed) - len(new)}, new nets {len(new)}, nets removed {len(removed)}")
     for name in changed:
-        print(f"  {name}{' (new)' if name in new else ''}")
+        length_before = sum(tally(before.get(name, ""), units)[0].values())
+        length_after = sum(tally(after[name], units)[0].values())
+        print(f"  {name}{' (new)' if name in new else ''} {length_before:.1f} um -> {length_after:.1f} um")
     print("layer  before_um  after_um")
     for layer in sorted(set(total_before) | set(total_after)):
         print(f"{layer:5} {total_before[layer]:10.1f} {total_after[layer]:9.1f}")
