@@ -766,6 +766,11 @@ metal-bad-spares: metal-final
 metal-layout-check: metal-final
 	@$(METAL_CHECK) layout-check
 
+# One own check of release 3.1, for example make metal-own CHECK=slices
+.PHONY: metal-own
+metal-own: metal-final
+	@$(METAL_CHECK) $(CHECK)
+
 # Release 3.1's input stage proved against release 3.0's: every register and output equal, but
 # a sample lane that release 3.0 sets to -128, which is -127. The proof must fail on a copy
 # whose clamp misses the rounded -128.

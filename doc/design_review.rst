@@ -661,13 +661,11 @@ were confirmed. The rows keep the faults, with the runs that answer them.
      - major
      - The ECO stage counts the router's violations and the antenna
        violations on the whole block and the wiring faults by metal
-       alone, and its landing check fails on any. Sign-off's DRC runs on
-       its sampled windows, and the run record says whether they hold the
-       changed nets. LVS is not run: the flow's LVS fails on this machine
-       and an LVS from LEF views gives false opens; the frozen check, the
-       wiring check and the netlist proofs stand in, and the README lists
-       it.
-     - ECO stage figures, sign-off ``drc`` and ``frozen``, run 24
+       alone, and its landing check fails on any. Sign-off's ``lvs``
+       extracts the GDS and finds every pin on the net that the database
+       gives it; its ``drc`` runs on sampled windows, and the run record
+       says whether they hold the changed nets.
+     - ECO stage figures, sign-off ``drc``, ``lvs`` and ``frozen``, run 24
    * - D3
      - Production test: capture of ``bc_sample[0]`` and ``[8]`` changes for
        ``z <= -128``, release 3.0's patterns expect the old bit, the new

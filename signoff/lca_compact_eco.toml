@@ -13,13 +13,13 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Only spare cells change their connections, and only wires and vias of the layers below
-# differ, so the chip keeps release 3.0's base layers and every mask under them.
+# Only spare cells change their connections, and the wires, vias and fill of M6 and above stay
+# as they were, so the chip keeps release 3.0's base layers and every mask from V5 up.
 [frozen]
 start = "build/lca_compact/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
-reason = "a metal-only change with 22 of release 3.0's spare cells: the changed nets are routed anew on M2 to M5, with the router's pin access on M1, and their old wires lay on M1 to M5; no spare flop is used, so the clock tree is release 3.0's"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a metal-only change with 22 of release 3.0's spare cells: the changed nets are routed anew on M2 to M5, with the router's pin access on M1, where their old wires lay, so M1 to M5 and V1 to V4 change and every layer above stays; no spare flop is used, so the clock tree is release 3.0's"
 
 # TARGETS OF THE CHANGE
 [[goal]]
