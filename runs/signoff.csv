@@ -74,3 +74,18 @@ lca_compact,setup_slack_ns,0.010963
 lca_compact,synth_cells,51853
 lca_compact,timed_endpoints,66602
 lca_compact,wire_length_um,342560
+lca_compact-eco,bench_cycles,25935
+lca_compact-eco,bench_msps,1488
+lca_compact-eco,cell_area_um2,10606
+lca_compact-eco,core_area_um2,29957.7
+lca_compact-eco,die_area_um2,29957.7
+lca_compact-eco,excepted_endpoints,1038
+lca_compact-eco,exceptions,14
+lca_compact-eco,hold_slack_ns,0.007359
+lca_compact-eco,max_delays_ns,5.625
+lca_compact-eco,period_ns,0.625
+lca_compact-eco,power_mw,76.1978
+lca_compact-eco,setup_slack_ns,0.010353
+lca_compact-eco,synth_cells,51933
+lca_compact-eco,timed_endpoints,66602
+lca_compact-eco,wire_length_um,343242
