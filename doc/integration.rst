@@ -515,3 +515,55 @@ new flop's clock pin sees 26.9 ps at TT against the limit of 60 ps (run
 22).
 
 .. include:: handoff_timing_compact.rst
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the symmetric clamp of the corrected
+sample, made in the metal and via layers alone: the chip keeps release
+3.0's base layers and remakes the masks of M1 to M5 and V1 to V4 only.
+``make compact-metal`` writes it into ``build/lca_compact_eco`` from release
+3.0's final database, and ``make metal-handoff`` writes the same set of
+views as release 3.0's into ``build/lca_compact_eco/handoff`` and times
+them against release 3.1's sign-off.
+
+What changes for the chip:
+
+- Function. After rounding, each of I and Q of the corrected sample is
+  clamped to -127..127 (``doc/interface.rst``, Sample path). A rounded
+  value below -127, -128 from a tie to even included, gives -127. A host
+  sees it only through the lag sums: each part clamped at the negative end
+  adds 127 squared in place of 128 squared to its sample's lag-0 power, and
+  each lag product with it changes by the other sample's part, so a strong
+  echo that clips on both sides no longer leaves a mean offset in the sums. Ports, cycles, settings, status and the drop record are
+  release 3.0's. An estimator that modelled the old clamp must use the new
+  one to predict the sums bit for bit.
+- Layers and masks. Changed: M1, V1, M2, V2, M3, V3, M4, V4 and M5 (run 24
+  compares the two GDS files layer by layer). Unchanged: every base layer
+  (wells, fins, gate, active, selects, threshold layers, LIG, LISD, V0),
+  V5 to V9, M6 to M9, and every pin and label layer. No cell is added,
+  removed, moved or resized, fill included, and the pins, outline and
+  supply grid are release 3.0's.
+- Spare cells. The fix uses 22 of the 405: slice 8's group but its two
+  flops and its tie, and ten cells of slice 9's group, as listed in the
+  plan (Release 3.1). Left for later fixes: slice 8 keeps two SDFHx1;
+  slice 9 keeps two SDFHx1, a BUFx2 and an XOR2x2; the other 25 groups are
+  whole. 383 cells stay, 27 ties among them. Two of the fix's pins stay on
+  their group's tie by design (A2 and B2 of each OAI22, B of slice 8's
+  XOR2).
+- Timing models. The views of release 3.1 replace release 3.0's; the clock
+  tree is the same, and the timing of the ports is within the tables
+  below. Sign-off gives setup +10.4 ps at SS on the same ``out_ready``
+  path as release 3.0 (+11.0 ps) and hold +7.4 ps at FF (+7.2 ps).
+- Power. 76.2 mW on the bench's workload at TT (sign-off), against release
+  3.0's 76.0 mW.
+- Test. The capture of ``bc_sample[0]`` and ``bc_sample[8]`` changes for a
+  value register loaded at -128 or below, so release 3.0's patterns can
+  expect the old bit there, and the 22 gates are not in their fault list.
+  The AO332's third product of each lane (``nc & u``) is now always 0, so
+  its faults can no longer be tested. The chip must regenerate or
+  re-simulate its patterns on release 3.1's netlist. The chains, their
+  lengths (15 of 986 flops and one of 982) and their order are release
+  3.0's.
+
+.. include:: handoff_timing_metal.rst

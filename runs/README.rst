@@ -250,3 +250,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 58,751
      - 10,606
+   * - 24 release 3.1, the symmetric clamp as a metal-only ECO on release 3.0
+     - 15
+     - SIGNOFF PASS lca_compact-eco (record), 76.2 mW, 46 nets rerouted
+     - +10.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 58,751
+     - 10,606

@@ -11,8 +11,9 @@ sequencer and reads the status. It is one flat ASAP7 block in a strip, with
 `LAGS` = 15 lags and 15 `fakeram_256x64` banks. Releases 1.0 and 1.1 run at
 1.5 GHz in a 5:1 strip, release 2.0 is the same block at 1.6 GHz, release 2.1
 is release 2.0 with its register groups clocked through gates, at three
-quarters of its power, and release 3.0 is release 2.1 in a strip 15% lower,
-with spare cells for metal-only fixes.
+quarters of its power, release 3.0 is release 2.1 in a strip 15% lower,
+with spare cells for metal-only fixes, and release 3.1 is release 3.0 with
+a symmetric clamp of the corrected sample, made in the metal layers alone.
 
 ![Final layout of release 3.0: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout_compact.png)
 
@@ -24,6 +25,64 @@ release 2.0's, from run 13, and `doc/layout.png` release 1.1's, from run
 11). It shows the cells without fill, the banks, the signal pins (front end
 north, output south, clocks, ring and scan west) and only the clock trunk
 and the first branches of each clock tree.
+
+## Release 3.1
+
+Release 3.1 is commit c2cab91, release 3.0 with one change of function: after
+rounding, each of I and Q of the corrected sample is clamped to -127..127,
+so the code -128 never leaves the input stage (`doc/interface.rst`, Sample
+path) and a strong echo that clips on both sides leaves no mean offset in
+the lag sums. The change is a metal-only ECO on release 3.0's routed
+database with 22 of its spare cells: `make compact-metal` reads release
+3.0's final layout, checks by query the form of bit 0's logic of each lane,
+takes slice 8's and slice 9's spares off their ties, moves three pins of
+each lane's AO332 onto the new nets, and routes the 24 changed and 22 new
+nets again on M2 to M5, with every cell in its place. Release 3.0's RTL
+and scripts stay unchanged, and make still rebuilds its database (final
+DEF md5 47505042). The RTL and bench changes are `eco/symmetric_clamp.patch`
+and `eco/symmetric_clamp_bench.patch`, applied to a copy of release 3.0's
+sources. The plan is `doc/plan.rst`, Release 3.1, with its review in
+`doc/design_review.rst`. Run 24 records the ECO stage's runs, its sign-off
+(`signoff run signoff/lca_compact_eco.toml -j 8 --record`: `SIGNOFF PASS
+lca_compact-eco`, 29 passed) and the own checks, and the layer-by-layer
+comparison of the two GDS files.
+
+| target | specification | measured in run 24 |
+|---|---|---|
+| function | symmetric clamp after rounding, nothing else changed | the bench with the second patch passes all 12 runs, 56 new cases in the saturate run; it fails on release 3.0's RTL; release 3.1's input stage proved equal to release 3.0's at every register and output with each lane's -128 read as -127 |
+| metal only | release 3.0's base layers; cells added, removed, moved, resized 0 | 0, 0, 0, 0 by sign-off's frozen check, base layers and clock tree unchanged; layers changed M1 to M5 and V1 to V4, every other GDS layer unchanged |
+| nets | the 24 changed and 22 new nets of the plan | 46 rerouted by sign-off's count, none other; 682 um of wire added |
+| core clock | 625 ps at SS, every limit of release 3.0 | setup +10.4 ps at SS (release 3.0 +11.0), on the same `out_ready` path |
+| hold | met at SS and FF, both modes | +25.3 ps at SS, +7.4 ps at FF |
+| changed paths | non-negative at SS | bit 0 of I +95.6 ps, of Q +75.3 ps, the stage's worst +63.2 ps (flow's extraction) |
+| power | at most 80 mW on the bench's workload at TT | 76.2 mW by sign-off (release 3.0 76.0) |
+| routing | clean | 0 router, 0 antenna and 0 wiring faults; sign-off's DRC 0 judged markers, LVS 0 of 62,742 nets open |
+| broadcast per slice | non-negative setup slack at SS | worst enable +134.0 ps, sample +105.7 ps, slice gate enable +138.6 ps, outside the slices +128.7 ps |
+| SLVT share | at most 28% | 8.08% |
+| scan | 16 chains at release 3.0's lengths | 15 of 986 and one of 982, all 16 shift whole |
+| static IR drop | 2% a rail | sign-off 0.46% VDD, 0.51% VSS; own run 0.57% VDD, 0.58% VSS |
+| clock-pin slew | 60 ps at TT | 49.3 ps |
+| equivalence | final netlist equal to the patched RTL | equal (sign-off's `equiv` and `rtl`, and the own run) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20, release 3.0's survivors |
+| spare cells | the fix's spares off their ties and wired, the rest tied | by the layout check, which fails on a pin left on its tie and on a tied pin cut off; 383 of 405 left |
+
+What changes for the chip (function, masks, spare cells left, timing
+models and test) is in `doc/integration.rst`, Release 3.1.
+
+What stays open in release 3.1, with its reason:
+
+- Sign-off's DRC reads 69 of the die's 344 windows. Four of them overlap
+  the fix's box (slice 9's group, the value registers and AO332s, parts of
+  lane Q's runs), and none holds slice 8's group. The router's own count
+  on the whole block is 0.
+- The production test patterns are the chip's. The capture of
+  `bc_sample[0]` and `[8]` changes, and the AO332's third product of each
+  lane can no longer be tested (`doc/integration.rst`).
+- Crosstalk is not timed: no limit asks for it and sign-off does not model
+  it. The fix's wires lie beside untouched nets in the centre column.
+- The plan's estimate for lane Q's `g` was +130 ps, and it came out at
+  +75.3 ps, the worst new path; it is behind a repeater and 37 um of wire.
+- The open items of release 3.0 below stand.
 
 ## Release 3.0
 
@@ -350,7 +409,8 @@ What stays open in every release, with its reason:
 | `doc/handoff_timing_1600.rst` | the same for release 2.0, generated by `make grade-handoff` |
 | `doc/handoff_timing_lp.rst` | the same for release 2.1, generated by `make lp-handoff` |
 | `doc/handoff_timing_compact.rst` | the same for release 3.0, generated by `make compact-handoff` |
-| `eco/` | the RTL and bench patches of release 1.1, and its design description |
+| `doc/handoff_timing_metal.rst` | the same for release 3.1, generated by `make metal-handoff` |
+| `eco/` | the RTL and bench patches of releases 1.1 and 3.1, and their design descriptions |
 | `grade/` | the design description of release 2.0; its RTL timing patches would go here (none so far) |
 | `lp/` | the clock gating patch of release 2.1 and its design description, which release 3.0 shares |
 | `runs/` | the run table and a record of each run that decided something |
@@ -362,12 +422,13 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
 OpenROAD, KLayout's Python module, Verilator, and the tools that
 `tools/README.rst` lists. Sign-off is the installed `signoff` command,
 configured in `signoff/lca.toml`, `signoff/lca_eco.toml`,
-`signoff/lca_1600.toml`, `signoff/lca_1600_lp.toml` and
-`signoff/lca_compact.toml`, each with the specification's limits of its
-release (`signoff/lca.limits.toml`, `signoff/lca_1600.limits.toml` for
-release 2.0, `signoff/lca_1600_lp.limits.toml` for release 2.1, or
-`signoff/lca_compact.limits.toml` for release 3.0) and the entries they
-share in `signoff/lca_common.toml`.
+`signoff/lca_1600.toml`, `signoff/lca_1600_lp.toml`,
+`signoff/lca_compact.toml` and `signoff/lca_compact_eco.toml`, each with the
+specification's limits of its release (`signoff/lca.limits.toml`,
+`signoff/lca_1600.limits.toml` for release 2.0,
+`signoff/lca_1600_lp.limits.toml` for release 2.1, or
+`signoff/lca_compact.limits.toml` for releases 3.0 and 3.1) and the entries
+they share in `signoff/lca_common.toml`.
 
 | command | what it does |
 |---|---|
@@ -386,7 +447,11 @@ share in `signoff/lca_common.toml`.
 | `make compact-check` | release 3.0's own checks, the layout check's failing case without one spare group, and the trial metal-only fix (`make compact-spare-trial`) |
 | `make compact-handoff` | the hand-off views of release 3.0 in `build/lca_compact/handoff`, timed against its sign-off |
 | `make compact-stage-power` | the workload's power by stage of release 3.0, as for releases 2.0 and 2.1 |
-| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`), release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep` and `make lp-rtl-equiv`) and release 3.0 (`signoff/lca_compact.toml`, `make compact-check`) |
+| `make compact-metal` | release 3.1: the ECO stage on release 3.0's final database (`flow/compact_metal.tcl` with `flow/symmetric_clamp.tcl`), writing the final layout and netlist in `build/lca_compact_eco` |
+| `make metal-final` | release 3.1: the patched copy of release 3.0's sources in `build/lca_compact_eco/src`, its synthesis (the reference for equivalence), the ECO stage, GDS, picture and the picture of the changed region |
+| `make metal-check` | release 3.1's own checks, the layout check's two failing cases (`make metal-bad-spares`), the proof of its input stage against release 3.0's (`make metal-rtl-equiv`) and the GDS layer comparison (`make metal-gds-layers`); `make metal-own CHECK=NAME` runs one |
+| `make metal-handoff` | the hand-off views of release 3.1 in `build/lca_compact_eco/handoff`, timed against its sign-off |
+| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`), release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep` and `make lp-rtl-equiv`) release 3.0 (`signoff/lca_compact.toml`, `make compact-check`) and release 3.1 (`signoff/lca_compact_eco.toml`, `make metal-check`) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
 The test command is `bash .ci/run`. It runs the function checks of the
@@ -398,11 +463,16 @@ function checks, its ECO through routing and the equivalence of its final
 netlist, then release 2.0's, release 2.1's and release 3.0's flows through
 detailed routing and the equivalence of their final netlists, and release
 3.0's layout check at the floorplan and after placement, its failing case
-without one spare group and the trial metal-only fix. Release 3.0's function
-checks are release 2.1's, on the same RTL. The function checks of
-the four earlier releases, release 2.1's lockstep check and then the proof of its
-RTL against release 2.0's run beside the layout tests, two cores each, and
-report at the end. `.ci/run` first fails by name where the disk has less
+without one spare group and the trial metal-only fix, then release 3.1's
+ECO stage with its router figures, its layout check and the two failing
+cases, the GDS layer comparison and the equivalence of its final netlist.
+Release 3.0's function checks are release 2.1's, on the same RTL. The
+function checks of the four earlier releases and of release 3.1, release
+2.1's lockstep check, the proof of its RTL against release 2.0's and the
+proof of release 3.1's input stage against release 3.0's run beside the
+layout tests, two cores each, and report at the end. On a clean clone of
+commit c8086da it printed "33 passed, 0 failed" in 47 minutes, beside a
+whole sign-off run on the same machine. `.ci/run` first fails by name where the disk has less
 than 15 GB free. The run ends with a line `N passed, M failed`.
 
 Release 1.0 is rebuilt by `make final` on any later commit, since what its
@@ -411,14 +481,16 @@ Release 1.1 is rebuilt by `make eco-final` on top of it, release 2.0 by
 `make grade-final`, which takes release 1.1's outline and pins from its final
 layout, release 2.1 by `make lp-final`, which takes release 2.0's, and
 release 3.0 by `make compact-final`, which derives its outline and pins from
-release 2.1's. Their final DEFs stay at md5 580c1e68 (1.0), e8a191d5 (1.1),
-2dd36296 (2.0) and c5ef1228 (2.1) after every change of the shared scripts;
-release 3.0's is 47505042.
+release 2.1's, and release 3.1 by `make metal-final`, the ECO on release
+3.0's final database. Their final DEFs stay at md5 580c1e68 (1.0), e8a191d5
+(1.1), 2dd36296 (2.0), c5ef1228 (2.1) and 47505042 (3.0) after every change
+of the shared scripts; release 3.1's is f345c38a.
 
 A release is built from a clean checkout with an empty `build/`:
 `make signoff SIGNOFF_FLAGS=--release`, then `make handoff RUN=NN`,
 `make eco-handoff RUN=NN`, `make grade-handoff RUN=NN`,
-`make lp-handoff RUN=NN` and `make compact-handoff RUN=NN`. The first
+`make lp-handoff RUN=NN`, `make compact-handoff RUN=NN` and
+`make metal-handoff RUN=NN`. The first
 rebuilds everything from the RTL and signs it off against the release bars,
 and the others need sign-off's extraction of each layout. The sign-off
 command refuses `--record` together with `--release`, so a run with
