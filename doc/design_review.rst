@@ -714,8 +714,8 @@ were confirmed. The rows keep the faults, with the runs that answer them.
        pass; coupling to untouched nets is not covered.
      - minor
      - The run record gives the routed wire of the fix by layer and the
-       slack of each changed path. No limit asks for crosstalk, and
-       sign-off's timing does not model it; the README lists it.
+       slack of each changed path. No limit asks for crosstalk, and we
+       did not time it; the README lists it.
      - run 24
    * - D9
      - The route mode was not stated: a branch added to old wires would not

@@ -78,7 +78,7 @@ What stays open in release 3.1, with its reason:
 - The production test patterns are the chip's. The capture of
   `bc_sample[0]` and `[8]` changes, and the AO332's third product of each
   lane can no longer be tested (`doc/integration.rst`).
-- Crosstalk is not timed: no limit asks for it and sign-off does not model
+- Crosstalk was not timed: no limit asks for it, and we ran no analysis of
   it. The fix's wires lie beside untouched nets in the centre column.
 - The plan's estimate for lane Q's `g` was +130 ps, and it came out at
   +75.3 ps, the worst new path; it is behind a repeater and 37 um of wire.
