@@ -800,6 +800,22 @@ METAL_GDS_LAYERS = { $(STREAM) scripts/gds_layers.py $(COMPACT)/final.gds $(META
 metal-gds-layers: metal-final
 	@$(METAL_GDS_LAYERS)
 
+# Slack of the lanes' changed pins in both releases, both modes, SS setup and FF hold, with
+# sign-off's extraction of each final layout, for the run record
+.PHONY: metal-paths
+metal-paths: SHELL := /bin/bash
+metal-paths: metal-final
+	@rm -f $(METAL)/paths.txt
+	@for release in 3.0:$(COMPACT):$(COMPACT_SIGNOFF) 3.1:$(METAL):$(METAL_SIGNOFF); do \
+	  IFS=: read -r name build signoff <<< "$$release"; \
+	  for mode in func shift; do for corner in SS FF; do \
+	    RELEASE=$$name CORNER=$$corner MODE=$$mode LAYOUT_DEF=$$build/final.def SPEF=$$signoff/parasitics/$$corner.spef \
+	      FIGURES=$(METAL)/paths.txt TIMING_HOOK=$(TIMING_HOOK) FUNC_SDC="constraints/grade_1600.sdc $(FUNC_SDC)" \
+	      $(PNR_CHECK) -log $(METAL)/paths_$${name}_$${mode}_$$corner.log scripts/clamp_paths.tcl > /dev/null \
+	      || { echo "FAIL paths of release $$name, $$mode $$corner"; exit 1; }; \
+	  done; done; \
+	done; cat $(METAL)/paths.txt
+
 metal-check: metal-final
 	@failed=0; for check in $(OWN_CHECKS); do $(METAL_CHECK) $$check || { echo "FAIL release 3.1 $$check"; failed=1; }; done; \
 	$(MAKE) --no-print-directory metal-bad-spares || { echo "FAIL release 3.1 metal-bad-spares"; failed=1; }; \
