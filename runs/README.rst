@@ -260,3 +260,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 58,751
      - 10,606
+   * - 25 releases 1.0 to 3.1 rebuilt at c2cab91, clean checkout, stopped after four sign-offs
+     - 15
+     - SIGNOFF PASS lca, lca-eco, lca_1600 and lca_1600_lp (release); lca_compact and lca_compact-eco not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

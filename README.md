@@ -45,7 +45,12 @@ sources. The plan is `doc/plan.rst`, Release 3.1, with its review in
 `doc/design_review.rst`. Run 24 records the ECO stage's runs, its sign-off
 (`signoff run signoff/lca_compact_eco.toml -j 8 --record`: `SIGNOFF PASS
 lca_compact-eco`, 29 passed) and the own checks, and the layer-by-layer
-comparison of the two GDS files.
+comparison of the two GDS files. Run 25, `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit c2cab91, rebuilt all six releases with the
+same final DEFs (release 3.1's at md5 f345c38a) and gave `SIGNOFF PASS` for
+`lca`, `lca-eco`, `lca_1600` and `lca_1600_lp` with every own check
+passing; it was stopped before the sign-offs of releases 3.0 and 3.1 with
+`--release`, which are still to be run from a clean checkout.
 
 | target | specification | measured in run 24 |
 |---|---|---|
@@ -70,6 +75,10 @@ What changes for the chip (function, masks, spare cells left, timing
 models and test) is in `doc/integration.rst`, Release 3.1.
 
 What stays open in release 3.1, with its reason:
+
+- Release 3.1 has not yet passed `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout: run 25 stopped after the first four releases'
+  sign-offs. Its sign-off with `--record` (run 24) passed on the same DEF.
 
 - Sign-off's DRC reads 69 of the die's 344 windows. Four of them overlap
   the fix's box (slice 9's group, the value registers and AO332s, parts of
