@@ -265,32 +265,65 @@ layout-check: $(LAYOUT_READY)
 
 # SIGN-OFF
 # The command judges the final layout; the own checks cover what it does not measure. Every
-# step runs, and the target fails if any of them failed.
-# Release 1.0 is judged first, unchanged, then release 1.1, the 1.6 GHz grade, release 2.1,
-# release 3.0 and release 3.1, each with its own configuration and the same checks on its own
-# build.
+# step runs, and the target fails if any of them failed. Each release has a target of its own,
+# signoff-VERSION, which builds the releases it starts from and then judges its own with its
+# own configuration and the same checks on its own build; make signoff judges every release in
+# order, and make signoff RELEASES="3.0 3.1" the ones named.
 OWN_CHECKS := layout-check slices slvt scan-sim xcheck equiv irdrop
+RELEASES := 1.0 1.1 2.0 2.1 3.0 3.1
+SIGNOFF_TARGETS := $(addprefix signoff-,$(RELEASES))
+.PHONY: $(SIGNOFF_TARGETS)
 signoff: SHELL := /bin/bash
-signoff: final eco-final grade-final lp-final compact-final metal-final
+signoff:
+	@failed=0; for release in $(RELEASES); do $(MAKE) --no-print-directory signoff-$$release || failed=1; done; exit $$failed
+
+own_checks = for check in $(OWN_CHECKS); do $(1) $$check || { echo "FAIL release $(2) $$check"; failed=1; }; done
+extra_checks = for check in $(1); do $(MAKE) --no-print-directory $$check || { echo "FAIL release $(2) $$check"; failed=1; }; done
+
+signoff-1.0: SHELL := /bin/bash
+signoff-1.0: final
 	@failed=0; \
 	$(SIGNOFF) run signoff/lca.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=1; }; done; \
+	$(call own_checks,$(MAKE) --no-print-directory,1.0); \
+	exit $$failed
+
+signoff-1.1: SHELL := /bin/bash
+signoff-1.1: final eco-final
+	@failed=0; \
 	$(SIGNOFF) run signoff/lca_eco.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(OWN_CHECKS); do $(ECO_CHECK) $$check || { echo "FAIL release 1.1 $$check"; failed=1; }; done; \
+	$(call own_checks,$(ECO_CHECK),1.1); \
+	exit $$failed
+
+signoff-2.0: SHELL := /bin/bash
+signoff-2.0: final eco-final grade-final
+	@failed=0; \
 	$(SIGNOFF) run signoff/lca_1600.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(OWN_CHECKS); do $(GRADE_CHECK) $$check || { echo "FAIL grade 1600 $$check"; failed=1; }; done; \
+	$(call own_checks,$(GRADE_CHECK),2.0); \
+	exit $$failed
+
+signoff-2.1: SHELL := /bin/bash
+signoff-2.1: final eco-final grade-final lp-final
+	@failed=0; \
 	$(SIGNOFF) run signoff/lca_1600_lp.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(OWN_CHECKS); do $(LP_CHECK) $$check || { echo "FAIL release 2.1 $$check"; failed=1; }; done; \
-	$(MAKE) --no-print-directory lp-lockstep || { echo "FAIL release 2.1 lp-lockstep"; failed=1; }; \
-	$(MAKE) --no-print-directory lp-rtl-equiv || { echo "FAIL release 2.1 lp-rtl-equiv"; failed=1; }; \
+	$(call own_checks,$(LP_CHECK),2.1); \
+	$(call extra_checks,lp-lockstep lp-rtl-equiv,2.1); \
+	exit $$failed
+
+signoff-3.0: SHELL := /bin/bash
+signoff-3.0: final eco-final grade-final lp-final compact-final
+	@failed=0; \
 	$(SIGNOFF) run signoff/lca_compact.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(OWN_CHECKS); do $(COMPACT_CHECK) $$check || { echo "FAIL release 3.0 $$check"; failed=1; }; done; \
-	$(MAKE) --no-print-directory compact-bad-spares || { echo "FAIL release 3.0 compact-bad-spares"; failed=1; }; \
+	$(call own_checks,$(COMPACT_CHECK),3.0); \
+	$(call extra_checks,compact-bad-spares,3.0); \
 	$(COMPACT_CHECK) spare-trial || { echo "FAIL release 3.0 spare-trial"; failed=1; }; \
+	exit $$failed
+
+signoff-3.1: SHELL := /bin/bash
+signoff-3.1: final eco-final grade-final lp-final compact-final metal-final
+	@failed=0; \
 	$(SIGNOFF) run signoff/lca_compact_eco.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(OWN_CHECKS); do $(METAL_CHECK) $$check || { echo "FAIL release 3.1 $$check"; failed=1; }; done; \
-	for check in metal-bad-spares metal-rtl-equiv metal-gds-layers; do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL release 3.1 $$check"; failed=1; }; done; \
+	$(call own_checks,$(METAL_CHECK),3.1); \
+	$(call extra_checks,metal-bad-spares metal-rtl-equiv metal-gds-layers,3.1); \
 	exit $$failed
 
 # LANDING CHECKS

@@ -460,7 +460,7 @@ they share in `signoff/lca_common.toml`.
 | `make metal-final` | release 3.1: the patched copy of release 3.0's sources in `build/lca_compact_eco/src`, its synthesis (the reference for equivalence), the ECO stage, GDS, picture and the picture of the changed region |
 | `make metal-check` | release 3.1's own checks, the layout check's two failing cases (`make metal-bad-spares`), the proof of its input stage against release 3.0's (`make metal-rtl-equiv`) and the GDS layer comparison (`make metal-gds-layers`); `make metal-own CHECK=NAME` runs one |
 | `make metal-handoff` | the hand-off views of release 3.1 in `build/lca_compact_eco/handoff`, timed against its sign-off |
-| `make signoff` | the sign-off command on release 1.0 (`signoff/lca.toml`) and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop), then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`), release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep` and `make lp-rtl-equiv`) release 3.0 (`signoff/lca_compact.toml`, `make compact-check`) and release 3.1 (`signoff/lca_compact_eco.toml`, `make metal-check`) |
+| `make signoff` | the sign-off command and the own checks of every release in order, each through `make signoff-VERSION`; `make signoff RELEASES="3.0 3.1"` judges only the releases named. Release 1.0: `signoff/lca.toml` and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop); then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`), release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep` and `make lp-rtl-equiv`), release 3.0 (`signoff/lca_compact.toml`, `make compact-check`) and release 3.1 (`signoff/lca_compact_eco.toml`, `make metal-check`) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
 The test command is `bash .ci/run`. It runs the function checks of the
