@@ -30,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.5 GHz (667 ps); 1.6 GHz (625 ps) from release 2.0
+     - core clock, 1.5 GHz (667 ps); from release 2.0 up to 1.6 GHz (625 ps)
    * - ``rst_n``
      - in
      - 1
@@ -433,9 +433,11 @@ Status flags are sticky. A flag is cleared by a 1 in its mask bit of an
 update, so a host clears only the flags that it has read. A flag whose event
 occurs in the same cycle as its clear stays set. ``update_lost`` is cleared at
 the update itself. The core's flags are cleared when the core takes the word,
-within 4 ring periods. The status copy lags the core's flags by at most 6
-ring periods, so a snapshot taken soon after a clear can still show the
-cleared flag.
+within 4 ring periods. Outside a core reset, the status copy lags the
+core's flags by at most 6 ring periods, so a snapshot taken soon after a clear can still show the
+cleared flag. The core sets ``sat`` by ``t[i] + 16`` of its gate end (see
+Output path), ``cut_short`` within 16 cycles of the edge that takes the shot
+start, and ``config_error`` within 16 cycles of taking the word.
 
 Drop record (release 1.1). The core keeps the tag (channel, gate and lag) of
 the first output word dropped since ``overflow`` was last cleared, and the
@@ -477,7 +479,7 @@ appears at ``ring_out``. The count is ``W``.
 Config word. The core takes each word from the buffer in order and first
 applies its clear mask. It then checks the settings: a ``length_m1`` below 31
 or a ``shift`` above 24 rejects the whole word and sets ``config_error``.
-A valid word acts as follows.
+A rejected word still applies its clear mask. A valid word acts as follows.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +506,7 @@ A valid word acts as follows.
        shot 0
    * - enabled
      - ``enable`` 1, other settings
-     - rejected, ``config_error`` set, no other effect
+     - rejected, ``config_error`` set; only its clear mask applies
 
 So a host that polls status writes the running configuration back unchanged,
 and settings change only through a disabled sequencer. Disabling or clearing
@@ -526,8 +528,11 @@ Core reset (``rst_n`` low):
   ``(2047, 0)``, the core's flags, the drop record (1.1), the output buffer
   and all bank update state are cleared, and every bank entry counts as
   unwritten;
-- the crossing is held, so ring updates are rejected and set ``update_lost``,
-  and the status copy reads zero once the core's cleared flags have crossed.
+- the crossing is held, so ring updates are rejected and set ``update_lost``;
+- the ring register and ``update_lost`` are not reset;
+- the status copy keeps the flags and drop record from before the reset until
+  the crossing is released: a snapshot before ``r0 + 6`` may show them, and
+  one from ``r0 + 6`` shows the core's own (``r0`` as defined below).
 
 Ring reset (``ring_rst_n`` low):
 
@@ -545,11 +550,14 @@ follows the same rule. The sequencer is disabled after a core reset, so
 samples have no effect until a config word enables it.
 
 Let ``r0`` be the first rising ``ring_clk`` edge that samples ``ring_rst_n``
-high. A ring shift or update at ``r0 + 2`` or later is taken. An update from
-``r0 + 2`` until the crossing is released, 4 ring periods after the later of
-the two resets ends, is either accepted or rejected with ``update_lost``;
-from ``r0 + 6`` it is accepted unless the buffer is full. The same holds for
-updates after ``rst_n`` rises, counted from the first ring edge after it.
+high after a ring reset, or the first rising ``ring_clk`` edge after ``rst_n``
+rises after a core reset. After a ring reset, ring ports at ``r0`` and
+``r0 + 1`` are ignored; after a core reset, an update at ``r0`` or ``r0 + 1``
+is rejected with ``update_lost``. A ring shift or update at ``r0 + 2`` or
+later is taken. An update from ``r0 + 2`` until the crossing is released, 4
+ring periods after the later of the two resets ends, is either accepted or
+rejected with ``update_lost``; from ``r0 + 6`` it is accepted unless the
+buffer is full.
 
 A ring update sent in the 3 ring periods after ``rst_n`` falls can be
 accepted by the ring and then erased by the core reset. A host must not update
@@ -569,8 +577,7 @@ Requests that meet
      - takes effect at that channel's next shot start
    * - four channels end gates in consecutive cycles
      - all four updates complete, in order of gate end; the fourth starts
-       within ``3 * max(P, 4) + 4`` cycles, before any channel can end
-       another gate
+       within ``3 * max(P, 4) + 4`` cycles of the earliest start of the first
    * - last-shot update and a full output buffer
      - each word that finds the buffer full is dropped, ``overflow`` set;
        the entries are cleared

@@ -240,12 +240,22 @@ Rules for ``upd_valid``:
   its own kind, because every update loads the sum registers that carry the
   last-shot words to the centre for ``P`` cycles.
 
-Four channels may end gates in consecutive cycles on a last shot. Counted
-from the earliest start of the first update, the fourth starts within
-``3 * max(P, 4) + 4`` cycles, 4 for an update already under way and
-``max(P, 4)`` behind each of the three before it. That is 28 cycles at
-``LAGS = 15`` and 31 at 18. A channel needs at least 32 cycles to end its
-next gate, so one queue entry and one ``pending[c]`` per channel are enough.
+Four channels may end gates in consecutive cycles on a last shot. Every
+time below is counted from ``e``, the edge that takes the last sample of the
+first of them, with ``t`` as in the interface's Output path rules and ``d``
+the fixed delay from the edge that takes a sample to its ``bc_gate_last``.
+The first update can be given ``t = e + 16`` at the earliest, and the fourth
+starts within ``3 * max(P, 4) + 4`` cycles of that, 4 for an update already
+under way and ``max(P, 4)`` behind each of the three before it: ``t`` is at
+most ``e + 44`` at ``LAGS = 15`` and ``e + 47`` at 18. An update given ``t``
+takes ``pending[c]`` at ``t + d - 8``, so the fourth takes it by
+``e + d + 36`` (``e + d + 39`` at 18). The next gate of any of the four
+channels takes its last sample at ``e + 35`` at the earliest, 32 samples
+from ``e + 4``, and its low half reaches ``pending[c]`` 5 cycles after its
+``bc_gate_last``, at ``e + d + 40``. So every update takes its sum before the
+channel's next one replaces it, and one ``pending[c]`` per channel is
+enough. The first three updates start by ``e + d + 26``, long before any of
+the four channels ends its next gate, so four queue entries are enough.
 
 In each slice the update runs as follows, counted from the edge ``u`` that
 loads ``upd_valid`` at the centre.
