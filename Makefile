@@ -857,7 +857,39 @@ metal-check: metal-final
 
 metal-handoff: metal-final
 	$(METAL_CHECK) handoff
+
+# RELEASE 3.2
+# out_valid and ring_out change only at clock edges, also when a reset asserts: a metal-only ECO
+# on release 3.1's routed database, which the rules above still build unchanged. The two
+# patches apply to a copy of release 3.1's sources, and the copy's synthesis is the reference
+# for equivalence.
+EDGE := build/lca_compact_edge
+EDGE_SRC := $(EDGE)/src
+EDGE_PATCHES := eco/edge_outputs.patch eco/edge_outputs_bench.patch
+EDGE_RTL := $(patsubst $(METAL_SRC)/%,$(EDGE_SRC)/%,$(METAL_RTL))
+EDGE_SIGNOFF := build/signoff/lca_compact-edge
+
+define edge_stamp
+$(EDGE)/$(1).sums: FORCE | $(3)
+	@mkdir -p $(EDGE)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call edge_stamp,src,$(RTL) $(wildcard tb/*) $(LP_PATCHES) $(METAL_PATCHES) $(EDGE_PATCHES)))
+
+.PHONY: edge-src edge-synth
+edge-src: $(EDGE_SRC)/applied
+$(EDGE_SRC)/applied: $(EDGE)/src.sums $(METAL_SRC)/applied
+	rm -rf $(EDGE_SRC) && mkdir -p $(EDGE_SRC) && cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(EDGE_SRC)/
+	for patch in $(EDGE_PATCHES); do patch -s -d $(EDGE_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+EDGE_MAKE = $(COMPACT_MAKE) BUILD=$(EDGE) RTL="$(EDGE_RTL)" TB_DIR=$(EDGE_SRC)/tb DESIGN=eco/edge_design.json
+
+edge-synth: edge-src
+	$(EDGE_MAKE) synth
 endif
 
 clean:
-	rm -rf $(BUILD) build/lca_eco build/lca_1600 build/lca_1600_lp build/lca_compact build/lca_compact_eco
+	rm -rf $(BUILD) build/lca_eco build/lca_1600 build/lca_1600_lp build/lca_compact build/lca_compact_eco build/lca_compact_edge

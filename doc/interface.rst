@@ -152,8 +152,10 @@ Ports
      - ``clk``
      - scan chain outputs, tied low in the RTL
 
-Every port is sampled or driven on the rising edge of its clock. The block
-puts no combinational path between an input and an output.
+Every port is sampled or driven on the rising edge of its clock, and an
+output changes only at a rising edge of its clock, also when a reset asserts
+(from release 3.2; see Resets). The block puts no combinational path between
+an input and an output.
 
 Sample path
 -----------
@@ -523,7 +525,13 @@ with both clocks running. Both may be asserted together in any order.
 Core reset (``rst_n`` low):
 
 - ``out_valid`` is low, ``out_ready`` and the sample and phasor ports are
-  ignored;
+  ignored. ``out_valid`` falls at a rising ``clk`` edge: the first after
+  ``rst_n`` falls, or the second when ``rst_n`` falls too close before the
+  first to be registered by it. Up to that edge ``out_valid`` and the word
+  keep their values, and at that edge the word presented moves if
+  ``out_ready`` is high; no later word is delivered. Up to release 3.1,
+  ``out_valid`` falls as soon as ``rst_n`` falls, between edges, and the word
+  presented then does not move;
 - the sequencer is disabled with all settings zero, every phasor is
   ``(2047, 0)``, the core's flags, the drop record (1.1), the output buffer
   and all bank update state are cleared, and every bank entry counts as
@@ -536,8 +544,13 @@ Core reset (``rst_n`` low):
 
 Ring reset (``ring_rst_n`` low):
 
-- the ring register, ``ring_out`` and ``update_lost`` are cleared and the
-  ring ports are ignored;
+- the ring register and ``update_lost`` are cleared and the ring ports are
+  ignored. ``ring_out``, bit 0 of the ring register, falls at a rising
+  ``ring_clk`` edge: the first after ``ring_rst_n`` falls, or the second when
+  ``ring_rst_n`` falls too close before the first to be registered by it, in
+  which case the first may still shift. Up to that edge ``ring_out`` keeps its
+  value, so the host samples a whole bit at every edge. Up to release 3.1,
+  ``ring_out`` falls as soon as ``ring_rst_n`` falls, between edges;
 - the core keeps running and keeps its settings, flags, drop record (1.1)
   and integrations. The crossing is held, and the config buffer is emptied at
   both ends. The status copy reads zero until the first snapshot after the
@@ -598,7 +611,8 @@ Requests that meet
    * - drop with ``drop_count`` at 2,047 (1.1)
      - the record is unchanged
    * - core reset during a transfer on the output
-     - ``out_valid`` falls; the word is not delivered
+     - ``out_valid`` falls at a ``clk`` edge, as Core reset gives; the word
+       moves whole at that edge or not at all
    * - ring reset during shifting or an update
      - the ring register clears; a word already in the buffer may or may not
        reach the core, never in part
