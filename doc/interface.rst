@@ -527,8 +527,9 @@ Core reset (``rst_n`` low):
 - ``out_valid`` is low, ``out_ready`` and the sample and phasor ports are
   ignored. ``out_valid`` falls at a rising ``clk`` edge: the first after
   ``rst_n`` falls, or the second when ``rst_n`` falls too close before the
-  first to be registered by it. Up to that edge ``out_valid`` and the word
-  keep their values, and at that edge the word presented moves if
+  first to be registered by it, in which case the output runs as before at
+  the first. Between edges ``out_valid`` and the word keep their values, and
+  at the edge at which ``out_valid`` falls the word presented moves if
   ``out_ready`` is high; no later word is delivered. Up to release 3.1,
   ``out_valid`` falls as soon as ``rst_n`` falls, between edges, and the word
   presented then does not move;
@@ -548,7 +549,7 @@ Ring reset (``ring_rst_n`` low):
   ignored. ``ring_out``, bit 0 of the ring register, falls at a rising
   ``ring_clk`` edge: the first after ``ring_rst_n`` falls, or the second when
   ``ring_rst_n`` falls too close before the first to be registered by it, in
-  which case the first may still shift. Up to that edge ``ring_out`` keeps its
+  which case the first may still shift. Between edges ``ring_out`` keeps its
   value, so the host samples a whole bit at every edge. Up to release 3.1,
   ``ring_out`` falls as soon as ``ring_rst_n`` falls, between edges;
 - the core keeps running and keeps its settings, flags, drop record (1.1)
