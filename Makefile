@@ -270,7 +270,7 @@ layout-check: $(LAYOUT_READY)
 # own configuration and the same checks on its own build; make signoff judges every release in
 # order, and make signoff RELEASES="3.0 3.1" the ones named.
 OWN_CHECKS := layout-check slices slvt scan-sim xcheck equiv irdrop
-RELEASES := 1.0 1.1 2.0 2.1 3.0 3.1
+RELEASES := 1.0 1.1 2.0 2.1 3.0 3.1 3.2
 SIGNOFF_TARGETS := $(addprefix signoff-,$(RELEASES))
 .PHONY: $(SIGNOFF_TARGETS)
 signoff: SHELL := /bin/bash
@@ -324,6 +324,14 @@ signoff-3.1: final eco-final grade-final lp-final compact-final metal-final
 	$(SIGNOFF) run signoff/lca_compact_eco.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	$(call own_checks,$(METAL_CHECK),3.1); \
 	$(call extra_checks,metal-bad-spares metal-rtl-equiv metal-gds-layers,3.1); \
+	exit $$failed
+
+signoff-3.2: SHELL := /bin/bash
+signoff-3.2: final eco-final grade-final lp-final compact-final metal-final edge-final
+	@failed=0; \
+	$(SIGNOFF) run signoff/lca_compact_edge.toml -j 8 $(SIGNOFF_FLAGS) || failed=1; \
+	$(call own_checks,$(EDGE_CHECK),3.2); \
+	$(call extra_checks,edge-gds-layers,3.2); \
 	exit $$failed
 
 # LANDING CHECKS
@@ -889,6 +897,56 @@ EDGE_MAKE = $(COMPACT_MAKE) BUILD=$(EDGE) RTL="$(EDGE_RTL)" TB_DIR=$(EDGE_SRC)/t
 
 edge-synth: edge-src
 	$(EDGE_MAKE) synth
+
+# The fix on release 3.1's final database, written as the final layout
+$(eval $(call edge_stamp,edge,$(METAL)/final.odb $(FUNC_SDC) constraints/grade_1600.sdc $(SHIFT_SDC) $(SETTINGS) flow/compact.tcl flow/grade_1600.tcl flow/lp_1600.tcl $(BACKEND) flow/compact_edge.tcl $(METAL_HOOK),$(METAL)/final.def))
+$(eval $(call edge_stamp,gds,$(EDGE)/final.def flow/gds_merge.py,$(EDGE)/final.def))
+$(eval $(call edge_stamp,picture,$(EDGE)/final.def flow/picture.tcl,$(EDGE)/final.def))
+
+.PHONY: compact-edge edge-final edge-check edge-handoff edge-own edge-layout-check edge-gds-layers
+compact-edge: $(EDGE)/final.def
+edge-final: $(EDGE)/final.def $(EDGE)/final.gds $(EDGE)/final.png edge-synth
+$(EDGE)/final.def: $(EDGE)/edge.sums
+	RELEASED_DB=$(METAL)/final.odb METAL_HOOK=$(METAL_HOOK) GRADE_SETTINGS=flow/compact.tcl \
+	  FUNC_SDC="constraints/grade_1600.sdc $(FUNC_SDC)" $(call layout,$(EDGE),edge,flow/compact_edge.tcl) > $(EDGE)/edge.out
+	@grep -A12 '^Timing before' $(EDGE)/edge.out
+
+$(EDGE)/final.gds: $(EDGE)/gds.sums
+	$(STREAM) flow/gds_merge.py $(EDGE)/final.def $@ > $(EDGE)/gds.log
+
+$(EDGE)/final.png: $(EDGE)/picture.sums
+	BUILD_DIR=$(EDGE) $(DRAW) -log $(EDGE)/picture.log flow/picture.tcl > /dev/null
+
+EDGE_CHECK = $(EDGE_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(EDGE_SIGNOFF)/parasitics/SS.spef \
+  XCHECK_NETLIST=$(EDGE)/final.v XCHECK_ARGS=+scan_stitched \
+  LIMITS=signoff/lca_compact.limits.toml STAGE_SPEF=$(EDGE_SIGNOFF)/parasitics/TT.spef SPARE_USE=flow/symmetric_clamp.tcl \
+  HANDOFF_SPEF=$(EDGE_SIGNOFF)/parasitics SIGNOFF_REPORT=$(EDGE_SIGNOFF)/report.json HANDOFF_DOC=doc/handoff_timing_edge.rst
+
+edge-layout-check: edge-final
+	@$(EDGE_CHECK) layout-check
+
+# One own check of release 3.2, for example make edge-own CHECK=slices
+edge-own: edge-final
+	@$(EDGE_CHECK) $(CHECK)
+
+# The layers that differ between release 3.1's GDS and release 3.2's, which must all be metal or
+# via layers of the fix; the comparison must fail on release 2.1's GDS against release 3.0's.
+EDGE_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
+EDGE_GDS_LAYERS = { $(STREAM) scripts/gds_layers.py $(METAL)/final.gds $(EDGE)/final.gds $(EDGE_LAYERS) > $(EDGE)/gds_layers.txt; \
+    status=$$?; tail -3 $(EDGE)/gds_layers.txt; [ $$status = 0 ]; } \
+  && { ! $(STREAM) scripts/gds_layers.py $(LP)/final.gds $(COMPACT)/final.gds $(EDGE_LAYERS) > $(EDGE)/gds_layers_bad.txt 2>&1; } \
+  && grep -q '^FAIL gds_layers' $(EDGE)/gds_layers_bad.txt \
+  && echo "PASS the comparison fails on release 2.1's GDS against release 3.0's" \
+  || { echo "FAIL layer comparison of release 3.1's and release 3.2's GDS, see $(EDGE)/gds_layers.txt"; exit 1; }
+edge-gds-layers: edge-final metal-final
+	@$(EDGE_GDS_LAYERS)
+
+edge-check: edge-final
+	@failed=0; for check in $(OWN_CHECKS); do $(EDGE_CHECK) $$check || { echo "FAIL release 3.2 $$check"; failed=1; }; done; \
+	$(MAKE) --no-print-directory edge-gds-layers || { echo "FAIL release 3.2 edge-gds-layers"; failed=1; }; exit $$failed
+
+edge-handoff: edge-final
+	$(EDGE_CHECK) handoff
 endif
 
 clean:

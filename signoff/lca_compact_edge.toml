@@ -13,13 +13,13 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Two input pins change their nets, and the wires, vias and fill of M6 and above stay as they
-# were, so the chip keeps release 3.1's base layers and every mask from V5 up.
+# Two input pins change their nets. The core reset's old route to the out_valid gate had a hop
+# on M6, which goes with it, so M6 and V5 change too, and every mask from V6 up stays.
 [frozen]
 start = "build/lca_compact_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "a metal-only change without new cells: one input of the gate that drives out_valid and one of the gate that drives ring_out move to other nets, which are routed anew on M2 to M5 with the router's pin access on M1, so M1 to M5 and V1 to V4 change and every layer above stays; no cell or flop is added, so the clock tree is release 3.1's"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a metal-only change without new cells: one input of the gate that drives out_valid and one of the gate that drives ring_out move to other nets, which are routed anew on M2 to M5 with the router's pin access on M1; the old route of the core reset to that gate had a hop on M6, so M1 to M6 and V1 to V5 change and every layer from V6 up stays; no cell or flop is added, so the clock tree is release 3.1's"
 
 # TARGETS OF THE CHANGE
 [[goal]]
