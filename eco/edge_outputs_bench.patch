@@ -278,3 +278,36 @@
      check_status("reset sweep");
    endtask
  
+--- a/tb/xcheck_tb.sv
++++ b/tb/xcheck_tb.sv
+@@ -145,6 +145,14 @@
+       $display("ERROR %0.3f ns: %s", $realtime, reason);
+   endfunction
+ 
++  // The ring reset clears the ring register at a ring_clk edge, so ring_out is known from the
++  // second rising ring_clk edge of the reset on.
++  int ring_reset_edges = 0;
++
++  always @(posedge ring_clk)
++    if (in_reset)
++      ring_reset_edges++;
++
+   always @(negedge clk) begin
+     checks++;
+     valid_cycles += out_valid === 1'b1;
+@@ -153,10 +161,12 @@
+       fail($sformatf("out_valid is %b during reset", out_valid));
+     else if ($isunknown(out_valid))
+       fail("out_valid is unknown");
+-    if (in_reset && ring_out !== 1'b0)
+-      fail($sformatf("ring_out is %b during reset", ring_out));
+-    else if ($isunknown(ring_out))
++    if (in_reset) begin
++      if (ring_reset_edges >= 2 && ring_out !== 1'b0)
++        fail($sformatf("ring_out is %b during reset", ring_out));
++    end else if ($isunknown(ring_out)) begin
+       fail("ring_out is unknown");
++    end
+     // In a netlist with its chains stitched, scan_out shows the last flop of each chain, which
+     // need not be reset in function mode.
+     if (!scan_stitched && $isunknown(scan_out))
