@@ -341,7 +341,8 @@ signoff-3.2: final eco-final grade-final lp-final compact-final metal-final edge
 # violation) fails unless signoff/pending has a row lca:route:FIGURE for it,
 # lca-eco:route:FIGURE for release 1.1, lca_1600:route:FIGURE for the 1.6 GHz grade,
 # lca_1600_lp:route:FIGURE for release 2.1, lca_compact:route:FIGURE for release 3.0 or
-# lca_compact-eco:route:FIGURE for release 3.1, whose figures come from its ECO stage.
+# lca_compact-eco:route:FIGURE for release 3.1 or lca_compact-edge:route:FIGURE for release 3.2,
+# whose figures come from their ECO stages.
 CI := build/ci
 PENDING := signoff/pending
 # Further tests, each a make target that runs after the others and counts as one test
@@ -384,12 +385,13 @@ ci_function = ( $(call ci_test,$(1),$(call signoff_partial,$(FUNCTION_ONLY),ci-$
 ci: SHELL := /bin/bash
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI) build/signoff
-	@$(MAKE) --no-print-directory eco-src grade-src lp-src metal-src > $(CI)/sources.log 2>&1
+	@$(MAKE) --no-print-directory eco-src grade-src lp-src metal-src edge-src > $(CI)/sources.log 2>&1
 	@$(call ci_function,function,signoff/lca.toml) & \
 	$(call ci_function,eco_function,signoff/lca_eco.toml) & \
 	$(call ci_function,grade_function,signoff/lca_1600.toml) & \
 	$(call ci_function,lp_function,signoff/lca_1600_lp.toml) & \
 	$(call ci_function,metal_function,signoff/lca_compact_eco.toml) & \
+	$(call ci_function,edge_function,signoff/lca_compact_edge.toml) & \
 	( $(call ci_test,lp_lockstep,$(MAKE) lp-lockstep); $(call ci_test,lp_rtl_equiv,$(LP_RTL_EQUIV_RUN)); \
 	  $(call ci_test,metal_rtl_equiv,$(METAL_RTL_EQUIV_RUN)) ) > $(CI)/lp_lockstep.status 2>&1 & \
 	$(call ci_test,route,$(call route_misses,route,$(BUILD)/route_figures.txt,lca)); \
@@ -414,6 +416,11 @@ ci:
 	$(call ci_test,metal_bad_spares,$(METAL_BAD_SPARES)); \
 	$(call ci_test,metal_gds_layers,$(METAL_GDS_LAYERS)); \
 	$(call ci_test,metal_equiv,$(METAL_CHECK) equiv); \
+	$(call ci_test,edge_route,$(call route_misses,compact-edge,$(EDGE)/edge_figures.txt,lca_compact-edge)); \
+	$(call ci_test,edge_layout,$(MAKE) edge-layout-check); \
+	$(call ci_test,edge_gds_layers,$(MAKE) metal-final && $(EDGE_GDS_LAYERS)); \
+	$(call ci_test,edge_equiv,$(EDGE_CHECK) equiv); \
+	$(call ci_test,edge_xcheck,$(EDGE_CHECK) xcheck); \
 	wait; cat $(CI)/*function.status $(CI)/lp_lockstep.status
 	@awk '{ count[$$1]++ } END { printf "%d passed, %d failed\n", count["pass"], count["fail"]; exit count["fail"] > 0 }' $(CI)/results
 

@@ -90,9 +90,10 @@ minimum period of ``clk`` is the block's own.
 Three things in the models differ from a plain register-to-port view. The
 model writer drops exceptions with ``-to``, so ``rst_n`` and ``ring_rst_n``
 carry ordinary setup and hold arcs against both clocks, and the bound on
-their assertion is lost. ``rst_n`` reaches ``out_valid`` and ``ring_rst_n``
-reaches ``ring_out`` through the synchronizers' asynchronous clear, which the
-models show as combinational arcs. ``scan_en`` and ``test_mode`` have no arcs.
+their assertion is lost. Up to release 3.1, ``rst_n`` reaches ``out_valid``
+and ``ring_rst_n`` reaches ``ring_out`` through the synchronizers'
+asynchronous clear, which those releases' models show as combinational arcs.
+Release 3.2 has neither arc. ``scan_en`` and ``test_mode`` have no arcs.
 The models cover function mode only.
 
 A top-level run with the models must add the following:
@@ -567,3 +568,43 @@ What changes for the chip:
   3.0's.
 
 .. include:: handoff_timing_metal.rst
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with ``out_valid`` and ``ring_out`` changing only
+at clock edges, also when a reset asserts, made in the metal and via layers
+alone. ``make compact-edge`` writes it into ``build/lca_compact_edge`` from
+release 3.1's final database, and ``make edge-handoff`` writes the same set
+of views into ``build/lca_compact_edge/handoff`` and times them against
+release 3.2's sign-off. Releases 1.0 to 3.1 keep the old behaviour.
+
+What changes for the chip:
+
+- Function. ``out_valid`` falls at the first ``clk`` edge after ``rst_n``
+  falls, or at the second when the fall comes too late for the first, and
+  the word presented moves at that edge if ``out_ready`` is high. An
+  estimator that keeps its flops running through a core reset therefore
+  sees a whole transfer or none at every edge, and its count of stalled
+  cycles stays consistent with its accepts. ``ring_out`` falls at a
+  ``ring_clk`` edge in the same way (``doc/interface.rst``, Resets). From
+  power-up, ``ring_out`` is unknown until the first ``ring_clk`` edge with
+  ``ring_rst_n`` low, so the ring clock must run during the power-up reset,
+  as the reset rule already asks. Ports, cycles, settings, status and the
+  drop record are release 3.1's.
+- Timing models. The arcs from ``rst_n`` to ``out_valid`` and from
+  ``ring_rst_n`` to ``ring_out`` are gone. ``out_valid`` now also starts at
+  ``rst_stage``, a register on ``clk``, and keeps its budget.
+- Layers and masks. Changed: M1 to M6 and V1 to V5. The core reset's old
+  route to the ``out_valid`` gate had a hop on M6, so M6 and V5 lose that
+  wire and its two vias. Unchanged: every base layer, V6 to V9 and M7 to
+  M9, and every pin and label layer. No cell is added, removed, moved or
+  resized, and no spare cell is used, so the spare inventory is release
+  3.1's.
+- Test. The chains, their lengths and their order are release 3.1's. The
+  two moved pins change the faults on two gates (the inverter ahead of the
+  ``out_valid`` gate and the ``ring_out`` AND2, whose inputs are now one
+  net), so the chip must regenerate or re-simulate its patterns on release
+  3.2's netlist.
+
+.. include:: handoff_timing_edge.rst

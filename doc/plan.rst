@@ -312,7 +312,10 @@ by a two-entry output stage. A word that finds the buffer full is dropped and
 pulses ``overflow``, and the bank update never waits. ``out_ready`` goes
 straight to the valid and select flops of the output stage, and the buffer
 pops on a registered copy, so the stage holds the one word already in flight.
-``out_valid`` is forced low directly by the core reset synchronizer.
+``out_valid`` is the head entry's valid bit gated by ``rst_stage``, the first
+register after the core reset synchronizer, so it falls at a clock edge when
+the core reset asserts (release 3.2; up to release 3.1 the synchronizer's
+output gated it directly, and it fell between edges).
 
 A gate spans at least 32 samples and the block takes at most one sample per
 cycle, so on average a gate end comes at most every 32 cycles and brings
@@ -1540,3 +1543,89 @@ first ECO runs then showed that the router promotes the new nets to M6 and
 M7 by slack and may move an untouched net to make way; the stage now holds
 the fix's nets to M2 to M5, routes them first without timing, and lets no
 net with wire in the fix's box give way (run 24).
+
+Release 3.2: outputs at clock edges
+-----------------------------------
+
+Release 3.2 is release 3.1 with ``out_valid`` and ``ring_out`` changing only
+at clock edges, also when a reset asserts. Up to release 3.1 each was forced
+low by a reset synchronizer's output, which the reset port clears
+asynchronously, so ``out_valid`` fell as soon as ``rst_n`` fell and
+``ring_out`` as soon as ``ring_rst_n`` fell, between edges. An estimator
+that takes ``out_valid`` into two flops (its accept and its count of stalled
+cycles) could then see a fall inside their setup window and resolve them
+differently, and the ring host could sample half a bit. Nothing else
+changes.
+
+The change is again made in the metal and via layers alone, on release
+3.1's routed database, with no spare cell. Release 3.1's RTL and scripts
+stay as they are, and make still rebuilds its database (final DEF md5
+f345c38a). ``eco/edge_outputs.patch`` and ``eco/edge_outputs_bench.patch``
+apply to a copy of release 3.1's sources (``make edge-src``), and the stage
+is ``make compact-edge`` (``flow/compact_edge.tcl``). Its limits are release
+3.0's.
+
+Logic:
+
+- ``out_valid = head_valid & ~rst_stage``. ``rst_stage`` registers the
+  synchronizer's output at every ``clk`` edge, so ``out_valid`` falls at the
+  first edge after ``rst_n`` falls, or at the second when the fall comes too
+  late for ``rst_stage`` to take it. The output stage's own valid bits clear
+  two edges later, through ``rst_centre``, and ``out_valid`` stays low until
+  then. At the release ``rst_stage`` falls one edge before ``rst_centre``,
+  while the stage is still empty, so the first word after a reset is
+  unchanged.
+- ``ring_out = ring_register[0]``. The ring reset clears the ring register at
+  the first ``ring_clk`` edge after it asserts, so the register itself is
+  the forcing term. After the release the register stays clear until the
+  host shifts, as before, so no separate term is needed.
+
+Netlist. In release 3.1 ``out_valid`` comes from a NOR2 (``_17181_``) through
+the output buffer. Its A input is the core reset, taken through two inverters
+(``rebuffer1375``, ``rebuffer3666``) from the net that ``rst_stage``
+samples, its B input ``~head_valid``. The inverter nearest the gate moves its
+input onto ``rst_stage``'s QN, so the gate sees ``rst_stage``. ``ring_out``
+comes from an AND2 (``_16783_``) of ``ring_register[0]`` and the ring reset,
+through three repeaters. Its reset input moves onto the net of its data
+input. The stage finds both cells by query from the ports and checks this
+form before it changes anything. The moved inverter's output must reach the
+gate alone. The new source is chosen by the parity of the inverters behind
+it, and the ring gate must be a two-input AND, OR, NAND or NOR with bit 0 on
+exactly one input. Both old source nets keep other loads, so no cell is left
+without a load.
+
+Routing. The four changed nets (the two old sources, ``rst_stage``'s QN and
+bit 0's net) lose their wires and are routed again first, without timing,
+on M2 to M5, and every net with wire near their cells goes first too. The
+old route of the core reset to ``rebuffer3666`` ran 45 um east and had a hop
+on M6 with two V5 vias, which goes with it, so M1 to M6 and V1 to V5 change
+and every layer from V6 up stays. Reusing that wire for the new net would
+keep M6, but it needs the router to join a kept wire to a new one, which the
+stage does not do.
+
+Timing. The new path runs from ``rst_stage`` (x 140 um) through 48 um of new
+wire to the moved inverter and on along the old route to the NOR2 by the
+south pins. With the flow's extraction ``out_valid`` reads +17.2 ps at SS
+(+50.8 ps in release 3.1, through ``head_valid``), and the block's worst
+path is unchanged. ``ring_out`` loses its path from the ring reset. Hold
+does not change at a port that gains a register start, and ``rst_stage``'s
+other loads only get slower.
+
+Sign-off configuration. ``signoff/lca_compact_edge.toml``, named
+``lca_compact-edge``, reads the patched copy through ``eco/edge_design.json``
+and freezes the layout against release 3.1's:
+
+==========  ============================================================
+key         value
+==========  ============================================================
+start       ``build/lca_compact_eco/final.def``
+keep        ports, pins, pin_order, outline, base_layers, clock_tree
+layers      V6, M7, V7, M8, V8, M9, V9
+goals       cells_added, cells_removed, cells_moved, cells_resized: 0
+==========  ============================================================
+
+Verification. The bench with the second patch fails on release 3.1's RTL in
+its four reset runs and passes all twelve on release 3.2's. The final netlist
+is proved equal to the patched RTL. The ECO stage reports its own figures, a
+layer-by-layer comparison of the two GDS files is made, and the own checks of
+release 3.1 are run on the final layout.
