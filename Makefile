@@ -909,10 +909,11 @@ edge-synth: edge-src
 $(eval $(call edge_stamp,edge,$(METAL)/final.odb $(FUNC_SDC) constraints/grade_1600.sdc $(SHIFT_SDC) $(SETTINGS) flow/compact.tcl flow/grade_1600.tcl flow/lp_1600.tcl $(BACKEND) flow/compact_edge.tcl $(METAL_HOOK),$(METAL)/final.def))
 $(eval $(call edge_stamp,gds,$(EDGE)/final.def flow/gds_merge.py,$(EDGE)/final.def))
 $(eval $(call edge_stamp,picture,$(EDGE)/final.def flow/picture.tcl,$(EDGE)/final.def))
+$(eval $(call edge_stamp,region,$(EDGE)/final.def flow/edge_picture.tcl,$(EDGE)/final.def))
 
 .PHONY: compact-edge edge-final edge-check edge-handoff edge-own edge-layout-check edge-gds-layers
 compact-edge: $(EDGE)/final.def
-edge-final: $(EDGE)/final.def $(EDGE)/final.gds $(EDGE)/final.png edge-synth
+edge-final: $(EDGE)/final.def $(EDGE)/final.gds $(EDGE)/final.png $(EDGE)/region.png edge-synth
 $(EDGE)/final.def: $(EDGE)/edge.sums
 	RELEASED_DB=$(METAL)/final.odb METAL_HOOK=$(METAL_HOOK) GRADE_SETTINGS=flow/compact.tcl \
 	  FUNC_SDC="constraints/grade_1600.sdc $(FUNC_SDC)" $(call layout,$(EDGE),edge,flow/compact_edge.tcl) > $(EDGE)/edge.out
@@ -923,6 +924,10 @@ $(EDGE)/final.gds: $(EDGE)/gds.sums
 
 $(EDGE)/final.png: $(EDGE)/picture.sums
 	BUILD_DIR=$(EDGE) $(DRAW) -log $(EDGE)/picture.log flow/picture.tcl > /dev/null
+
+# The changed nets alone, for the run record
+$(EDGE)/region.png: $(EDGE)/region.sums
+	BUILD_DIR=$(EDGE) $(DRAW) -log $(EDGE)/region.log flow/edge_picture.tcl > /dev/null
 
 EDGE_CHECK = $(EDGE_MAKE) LAYOUT_READY= SYNTH_READY= SLICES_SPEF=$(EDGE_SIGNOFF)/parasitics/SS.spef \
   XCHECK_NETLIST=$(EDGE)/final.v XCHECK_ARGS=+scan_stitched \

@@ -312,6 +312,10 @@ write_def $build_dir/final.def
 set physical_only [lmap master [get_lib_cells {FILLER* DECAP* TAPCELL*}] { get_name $master }]
 write_verilog -remove_cells $physical_only $build_dir/final.v
 
+set names [open $build_dir/edge_nets.txt w]
+puts $names [join $fix_nets \n]
+close $names
+
 set figures [open $build_dir/edge_figures.txt w]
 dict for {name value} $after_timing {
   puts $figures [format "%s_slack_ps %.1f" $name $value]
