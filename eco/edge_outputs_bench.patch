@@ -187,7 +187,30 @@
      ring_rst_n = 0;
      ring_en = 0;
      ring_upd = 0;
-@@ -1295,6 +1406,9 @@
+@@ -929,6 +1040,13 @@
+              model.gate_ends);
+     check_status("R2 length 32");
+ 
++    // Two shots an integration over all 64 gates, so that the second shot reads back every entry
++    configure(0, 32, 64, 2, 12);
++    plan_all(2, 2048);
++    run_traffic();
++    $display("two shots an integration over 64 gates: %0d gate ends, all words checked", model.gate_ends);
++    check_status("two shots over 64 gates");
++
+     configure(5, 128, 64, 1, 13);
+     plan_all(1, 5 + 128 * 64);
+     valid_mode = VALID_RANDOM;
+@@ -943,7 +1061,7 @@
+     channel_random = 0;
+     plan_shots(2, long_shots, 32);
+     run_traffic();
+-    if (model.gate_ends != 2 * 64 * CHANNELS + 64 * CHANNELS + long_shots)
++    if (model.gate_ends != 2 * 64 * CHANNELS + 2 * 64 * CHANNELS + 64 * CHANNELS + long_shots)
+       fail($sformatf("%0d gate ends", model.gate_ends));
+     $display("R2 one channel alone at full rate, %0d shots of one gate", long_shots);
+     check_status("R2 long integration");
+@@ -1295,6 +1413,9 @@
      logic [W - 1:0] old;
      status_t status;
      config_word_t words[6];
@@ -197,7 +220,7 @@
  
      // same settings during an integration, then other settings
      configure(0, 32, 8, 8, 12);
-@@ -1431,6 +1545,24 @@
+@@ -1431,6 +1552,24 @@
      release_output();
      clear_flags(1 << FLAG_OVERFLOW);
      check_status("drop record cleared");
@@ -222,7 +245,7 @@
    endtask
  
    task automatic test_reset();
-@@ -1439,6 +1571,9 @@
+@@ -1439,6 +1578,9 @@
      config_word_t word;
      int phasor_i;
      int phasor_q;
@@ -232,7 +255,7 @@
  
      // Nothing has written a phasor since power-up, so every channel must use (2047, 0).
      configure(0, 32, 8, 2, 12);
-@@ -1592,6 +1727,29 @@
+@@ -1592,6 +1734,29 @@
      wait_ring(8);
      check_status("drop record cleared by a core reset");
      old_width_read("release 1.0 read after a core reset");
@@ -262,7 +285,7 @@
    endtask
  
    task automatic test_reset_sweep();
-@@ -1612,6 +1770,7 @@
+@@ -1612,6 +1777,7 @@
          begin
            wait_ring(W);
            #(10.0 + offset_ns);
@@ -270,7 +293,7 @@
            ring_rst_n = 0;
            update_lost_model = 0;
            #40.0;
-@@ -1625,6 +1784,7 @@
+@@ -1625,6 +1791,7 @@
        plan_all(1, 2 * trial + 32);
        run_traffic();
      end
