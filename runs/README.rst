@@ -270,3 +270,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 
      - 
      - 
+   * - 26 releases 3.0 and 3.1 signed off from a clean checkout of ecbace1
+     - 15
+     - SIGNOFF PASS lca_compact and lca_compact-eco (release), every own check
+     - +10.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 58,751
+     - 10,606
