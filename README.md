@@ -49,8 +49,13 @@ comparison of the two GDS files. Run 25, `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of commit c2cab91, rebuilt all six releases with the
 same final DEFs (release 3.1's at md5 f345c38a) and gave `SIGNOFF PASS` for
 `lca`, `lca-eco`, `lca_1600` and `lca_1600_lp` with every own check
-passing; it was stopped before the sign-offs of releases 3.0 and 3.1 with
-`--release`, which are still to be run from a clean checkout.
+passing, and was stopped before releases 3.0 and 3.1. Run 26, `make signoff
+RELEASES="3.0 3.1" SIGNOFF_FLAGS=--release` from a clean checkout of commit
+ecbace1 (release 3.1 with one sign-off target a release), rebuilt the same
+six DEFs and gave `SIGNOFF PASS lca_compact` and `SIGNOFF PASS
+lca_compact-eco` with the record matched and every own check passing
+(`runs/26-release-3.1.rst`, with the table of release 3.0 against release
+3.1).
 
 | target | specification | measured in run 24 |
 |---|---|---|
@@ -59,7 +64,7 @@ passing; it was stopped before the sign-offs of releases 3.0 and 3.1 with
 | nets | the 24 changed and 22 new nets of the plan | 46 rerouted by sign-off's count, none other; 682 um of wire added |
 | core clock | 625 ps at SS, every limit of release 3.0 | setup +10.4 ps at SS (release 3.0 +11.0), on the same `out_ready` path |
 | hold | met at SS and FF, both modes | +25.3 ps at SS, +7.4 ps at FF |
-| changed paths | non-negative at SS | bit 0 of I +95.6 ps, of Q +75.3 ps, the stage's worst +63.2 ps (flow's extraction) |
+| changed paths | non-negative at SS | bit 0 of I +95.6 ps, of Q +75.3 ps, the stage's worst +63.2 ps (flow's extraction); with sign-off's extraction in run 26, bit 0 of I +107.8 ps and of Q +86.3 ps, every sample +80.2 ps |
 | power | at most 80 mW on the bench's workload at TT | 76.2 mW by sign-off (release 3.0 76.0) |
 | routing | clean | 0 router, 0 antenna and 0 wiring faults; sign-off's DRC 0 judged markers, LVS 0 of 62,742 nets open |
 | broadcast per slice | non-negative setup slack at SS | worst enable +134.0 ps, sample +105.7 ps, slice gate enable +138.6 ps, outside the slices +128.7 ps |
@@ -75,10 +80,6 @@ What changes for the chip (function, masks, spare cells left, timing
 models and test) is in `doc/integration.rst`, Release 3.1.
 
 What stays open in release 3.1, with its reason:
-
-- Release 3.1 has not yet passed `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout: run 25 stopped after the first four releases'
-  sign-offs. Its sign-off with `--record` (run 24) passed on the same DEF.
 
 - Sign-off's DRC reads 69 of the die's 344 windows. Four of them overlap
   the fix's box (slice 9's group, the value registers and AO332s, parts of
