@@ -89,3 +89,18 @@ lca_compact-eco,setup_slack_ns,0.010353
 lca_compact-eco,synth_cells,51933
 lca_compact-eco,timed_endpoints,66602
 lca_compact-eco,wire_length_um,343242
+lca_compact-edge,bench_cycles,25935
+lca_compact-edge,bench_msps,1488
+lca_compact-edge,cell_area_um2,10606
+lca_compact-edge,core_area_um2,29957.7
+lca_compact-edge,die_area_um2,29957.7
+lca_compact-edge,excepted_endpoints,1034
+lca_compact-edge,exceptions,14
+lca_compact-edge,hold_slack_ns,0.007456
+lca_compact-edge,max_delays_ns,5.625
+lca_compact-edge,period_ns,0.625
+lca_compact-edge,power_mw,76.1977
+lca_compact-edge,setup_slack_ns,0.010131
+lca_compact-edge,synth_cells,51997
+lca_compact-edge,timed_endpoints,66602
+lca_compact-edge,wire_length_um,343233
