@@ -280,3 +280,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 58,751
      - 10,606
+   * - 27 release 3.2, outputs at clock edges as a metal-only ECO on release 3.1
+     - 15
+     - SIGNOFF PASS lca_compact-edge (record), 4 nets rerouted, every own check
+     - +10.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 58,751
+     - 10,606
