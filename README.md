@@ -12,8 +12,10 @@ sequencer and reads the status. It is one flat ASAP7 block in a strip, with
 1.5 GHz in a 5:1 strip, release 2.0 is the same block at 1.6 GHz, release 2.1
 is release 2.0 with its register groups clocked through gates, at three
 quarters of its power, release 3.0 is release 2.1 in a strip 15% lower,
-with spare cells for metal-only fixes, and release 3.1 is release 3.0 with
-a symmetric clamp of the corrected sample, made in the metal layers alone.
+with spare cells for metal-only fixes, release 3.1 is release 3.0 with
+a symmetric clamp of the corrected sample, made in the metal layers alone,
+and release 3.2 is release 3.1 with `out_valid` and `ring_out` changing only
+at clock edges, also made in the metal layers alone.
 
 ![Final layout of release 3.0: banks along the south edge, the centre column between banks 7 and 8, the clock trunk from the west edge](doc/layout_compact.png)
 
@@ -25,6 +27,69 @@ release 2.0's, from run 13, and `doc/layout.png` release 1.1's, from run
 11). It shows the cells without fill, the banks, the signal pins (front end
 north, output south, clocks, ring and scan west) and only the clock trunk
 and the first branches of each clock tree.
+
+## Release 3.2
+
+Release 3.2 is release 3.1 with `out_valid` and `ring_out` changing only at
+clock edges, also when a reset asserts (`doc/interface.rst`, Resets). Up to
+release 3.1 each was forced low by a reset synchronizer's output, which its
+reset port clears asynchronously, so `out_valid` fell as soon as `rst_n`
+fell and `ring_out` as soon as `ring_rst_n` fell, between edges and inside
+the setup window of a receiver that keeps running. Releases 1.0, 1.1, 2.0,
+2.1, 3.0 and 3.1 keep that flaw. In release 3.2 `out_valid` is gated by
+`rst_stage`, the first register on `clk` after the core reset synchronizer,
+and `ring_out` is bit 0 of the ring register, which the ring reset clears at
+a `ring_clk` edge. The change is a metal-only ECO on release 3.1's routed
+database without spare cells: `make compact-edge` reads release 3.1's final
+layout, finds both output gates by query and checks their form, moves the
+input of the inverter ahead of the `out_valid` gate onto `rst_stage`'s
+output and the reset input of the `ring_out` gate onto bit 0's net, and
+routes the four changed nets again on M2 to M5, with every cell in its
+place. Release 3.1's RTL and scripts stay unchanged, and make still rebuilds
+its database (final DEF md5 f345c38a). The RTL and bench changes are
+`eco/edge_outputs.patch` and `eco/edge_outputs_bench.patch`, applied to a
+copy of release 3.1's sources. The plan is `doc/plan.rst`, Release 3.2, and
+what changes for the chip is in `doc/integration.rst`, Release 3.2.
+Run 27 records the ECO stage, its sign-off (`signoff run
+signoff/lca_compact_edge.toml -j 8 --record`: `SIGNOFF PASS
+lca_compact-edge`, 29 passed), the own checks, the hand-off views and the
+table of release 3.1 against release 3.2.
+
+| target | specification | measured in run 27 |
+|---|---|---|
+| function | `out_valid` and `ring_out` change only at a rising edge of their clock, also when a reset asserts; nothing else changed | the bench with the second patch passes all 12 runs; its four reset runs fail on release 3.1's RTL; the final netlist is equal to the patched RTL (sign-off's `equiv` and `rtl`, and the own run) |
+| metal only | release 3.1's base layers; cells added, removed, moved, resized 0 | 0, 0, 0, 0 by sign-off's frozen check, base layers and clock tree unchanged; layers changed M1 to M6 and V1 to V5, V6 and up unchanged |
+| nets | the 4 nets of the two moved pins | 4 rerouted by sign-off's count, none other; 8.6 um of wire less |
+| core clock | 625 ps at SS, every limit of release 3.0 | setup +10.1 ps at SS (release 3.1 +10.4), on the same `out_ready` path; `clk` to `out_valid` at SS 646.1 ps, 30.8 ps more, within its budget |
+| hold | met at SS and FF, both modes | +25.3 ps at SS, +7.5 ps at FF |
+| power | at most 80 mW on the bench's workload at TT | 76.2 mW by sign-off |
+| routing | clean | 0 router, 0 antenna and 0 wiring faults; sign-off's DRC 0 judged markers, LVS passed |
+| broadcast per slice | non-negative setup slack at SS | worst enable +134.0 ps, sample +105.7 ps, slice gate enable +138.6 ps, outside the slices +128.7 ps |
+| SLVT share | at most 28% | 8.08% |
+| scan | 16 chains at release 3.1's lengths | 15 of 986 and one of 982, all 16 shift whole |
+| static IR drop | 2% a rail | sign-off 0.51%; own run 0.57% VDD, 0.58% VSS |
+| clock-pin slew | 60 ps at TT | 49.3 ps |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; mutant 19 dies in the new gates case |
+
+What stays open in release 3.2, with its reason:
+
+- Release 3.2 has not yet passed `make signoff RELEASES=3.2
+  SIGNOFF_FLAGS=--release` from a clean checkout; its sign-off with
+  `--record` (run 27) passed.
+- The old route of the core reset to the `out_valid` gate had a hop on M6,
+  which goes with the change, so the chip remakes M6 and V5 as well as M1 to
+  M5 and V1 to V4. Keeping M6 would need the new net to reuse that wire,
+  which the ECO stage does not do.
+- From power-up, `ring_out` is unknown until the first `ring_clk` edge with
+  `ring_rst_n` low; the reset rule already asks for both clocks to run.
+- Sign-off's DRC reads 69 of 344 windows; four lie over the ring gate's
+  nets, and whether one covers the new wire along the north row could not be
+  told (`runs/27-release-3.2-eco.rst`).
+- The zero-delay simulations never take a reset one edge late, a case the
+  interface allows and the checks accept.
+- The production test patterns are the chip's, and must be re-simulated on
+  release 3.2's netlist. Crosstalk was not timed.
+- The open items of releases 3.1 and 3.0 below stand.
 
 ## Release 3.1
 
@@ -420,7 +485,8 @@ What stays open in every release, with its reason:
 | `doc/handoff_timing_lp.rst` | the same for release 2.1, generated by `make lp-handoff` |
 | `doc/handoff_timing_compact.rst` | the same for release 3.0, generated by `make compact-handoff` |
 | `doc/handoff_timing_metal.rst` | the same for release 3.1, generated by `make metal-handoff` |
-| `eco/` | the RTL and bench patches of releases 1.1 and 3.1, and their design descriptions |
+| `doc/handoff_timing_edge.rst` | the same for release 3.2, generated by `make edge-handoff` |
+| `eco/` | the RTL and bench patches of releases 1.1, 3.1 and 3.2, and their design descriptions |
 | `grade/` | the design description of release 2.0; its RTL timing patches would go here (none so far) |
 | `lp/` | the clock gating patch of release 2.1 and its design description, which release 3.0 shares |
 | `runs/` | the run table and a record of each run that decided something |
@@ -461,7 +527,11 @@ they share in `signoff/lca_common.toml`.
 | `make metal-final` | release 3.1: the patched copy of release 3.0's sources in `build/lca_compact_eco/src`, its synthesis (the reference for equivalence), the ECO stage, GDS, picture and the picture of the changed region |
 | `make metal-check` | release 3.1's own checks, the layout check's two failing cases (`make metal-bad-spares`), the proof of its input stage against release 3.0's (`make metal-rtl-equiv`) and the GDS layer comparison (`make metal-gds-layers`); `make metal-own CHECK=NAME` runs one |
 | `make metal-handoff` | the hand-off views of release 3.1 in `build/lca_compact_eco/handoff`, timed against its sign-off |
-| `make signoff` | the sign-off command and the own checks of every release in order, each through `make signoff-VERSION`; `make signoff RELEASES="3.0 3.1"` judges only the releases named. Release 1.0: `signoff/lca.toml` and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop); then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`), release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep` and `make lp-rtl-equiv`), release 3.0 (`signoff/lca_compact.toml`, `make compact-check`) and release 3.1 (`signoff/lca_compact_eco.toml`, `make metal-check`) |
+| `make compact-edge` | release 3.2: the ECO stage on release 3.1's final database (`flow/compact_edge.tcl`), writing the final layout and netlist in `build/lca_compact_edge` |
+| `make edge-final` | release 3.2: the patched copy of release 3.1's sources in `build/lca_compact_edge/src`, its synthesis (the reference for equivalence), the ECO stage, GDS, picture and the picture of the changed nets |
+| `make edge-check` | release 3.2's own checks and the GDS layer comparison (`make edge-gds-layers`); `make edge-own CHECK=NAME` runs one |
+| `make edge-handoff` | the hand-off views of release 3.2 in `build/lca_compact_edge/handoff`, timed against its sign-off |
+| `make signoff` | the sign-off command and the own checks of every release in order, each through `make signoff-VERSION`; `make signoff RELEASES="3.0 3.1"` judges only the releases named. Release 1.0: `signoff/lca.toml` and its own checks (layout, per-slice broadcast slack, SLVT share, scan shift, unknown state, equivalence, static drop); then the same for release 1.1 (`signoff/lca_eco.toml`, `make eco-check`), release 2.0 (`signoff/lca_1600.toml`, `make grade-check`), release 2.1 (`signoff/lca_1600_lp.toml`, `make lp-check`, which adds `make lp-lockstep` and `make lp-rtl-equiv`), release 3.0 (`signoff/lca_compact.toml`, `make compact-check`), release 3.1 (`signoff/lca_compact_eco.toml`, `make metal-check`) and release 3.2 (`signoff/lca_compact_edge.toml`, `make edge-check`) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
 The test command is `bash .ci/run`. It runs the function checks of the
@@ -475,9 +545,11 @@ detailed routing and the equivalence of their final netlists, and release
 3.0's layout check at the floorplan and after placement, its failing case
 without one spare group and the trial metal-only fix, then release 3.1's
 ECO stage with its router figures, its layout check and the two failing
-cases, the GDS layer comparison and the equivalence of its final netlist.
-Release 3.0's function checks are release 2.1's, on the same RTL. The
-function checks of the four earlier releases and of release 3.1, release
+cases, the GDS layer comparison and the equivalence of its final netlist,
+then release 3.2's ECO stage with its router figures, its layout check, the
+GDS layer comparison, the equivalence of its final netlist and the
+unknown-state run. Release 3.0's function checks are release 2.1's, on the same RTL. The
+function checks of the four earlier releases and of releases 3.1 and 3.2, release
 2.1's lockstep check, the proof of its RTL against release 2.0's and the
 proof of release 3.1's input stage against release 3.0's run beside the
 layout tests, two cores each, and report at the end. On a clean clone of
@@ -491,16 +563,17 @@ Release 1.1 is rebuilt by `make eco-final` on top of it, release 2.0 by
 `make grade-final`, which takes release 1.1's outline and pins from its final
 layout, release 2.1 by `make lp-final`, which takes release 2.0's, and
 release 3.0 by `make compact-final`, which derives its outline and pins from
-release 2.1's, and release 3.1 by `make metal-final`, the ECO on release
-3.0's final database. Their final DEFs stay at md5 580c1e68 (1.0), e8a191d5
-(1.1), 2dd36296 (2.0), c5ef1228 (2.1) and 47505042 (3.0) after every change
-of the shared scripts; release 3.1's is f345c38a.
+release 2.1's, release 3.1 by `make metal-final`, the ECO on release
+3.0's final database, and release 3.2 by `make edge-final`, the ECO on
+release 3.1's. Their final DEFs stay at md5 580c1e68 (1.0), e8a191d5
+(1.1), 2dd36296 (2.0), c5ef1228 (2.1), 47505042 (3.0) and f345c38a (3.1)
+after every change of the shared scripts; release 3.2's is 68d6088b.
 
 A release is built from a clean checkout with an empty `build/`:
 `make signoff SIGNOFF_FLAGS=--release`, then `make handoff RUN=NN`,
 `make eco-handoff RUN=NN`, `make grade-handoff RUN=NN`,
-`make lp-handoff RUN=NN`, `make compact-handoff RUN=NN` and
-`make metal-handoff RUN=NN`. The first
+`make lp-handoff RUN=NN`, `make compact-handoff RUN=NN`,
+`make metal-handoff RUN=NN` and `make edge-handoff RUN=NN`. The first
 rebuilds everything from the RTL and signs it off against the release bars,
 and the others need sign-off's extraction of each layout. The sign-off
 command refuses `--record` together with `--release`, so a run with
