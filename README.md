@@ -553,8 +553,9 @@ function checks of the four earlier releases and of releases 3.1 and 3.2, releas
 2.1's lockstep check, the proof of its RTL against release 2.0's and the
 proof of release 3.1's input stage against release 3.0's run beside the
 layout tests, two cores each, and report at the end. On a clean clone of
-commit c8086da it printed "33 passed, 0 failed" in 47 minutes, beside a
-whole sign-off run on the same machine. `.ci/run` first fails by name where the disk has less
+commit 1c97fb3 it printed "39 passed, 0 failed" in 24 minutes, beside
+release 3.2's release run (a rebuild of all seven releases and a whole
+sign-off) on the same machine. `.ci/run` first fails by name where the disk has less
 than 15 GB free. The run ends with a line `N passed, M failed`.
 
 Release 1.0 is rebuilt by `make final` on any later commit, since what its
