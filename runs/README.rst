@@ -290,3 +290,13 @@ from run 12 on at 625 ps. Each run has a record beside this table.
      - 0
      - 58,751
      - 10,606
+   * - 28 release 3.2 signed off from a clean checkout of 1c97fb3
+     - 15
+     - SIGNOFF PASS lca_compact-edge (release), every own check
+     - +10.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 58,751
+     - 10,606

@@ -30,7 +30,7 @@ and the first branches of each clock tree.
 
 ## Release 3.2
 
-Release 3.2 is release 3.1 with `out_valid` and `ring_out` changing only at
+Release 3.2 is commit 1c97fb3, release 3.1 with `out_valid` and `ring_out` changing only at
 clock edges, also when a reset asserts (`doc/interface.rst`, Resets). Up to
 release 3.1 each was forced low by a reset synchronizer's output, which its
 reset port clears asynchronously, so `out_valid` fell as soon as `rst_n`
@@ -53,7 +53,11 @@ what changes for the chip is in `doc/integration.rst`, Release 3.2.
 Run 27 records the ECO stage, its sign-off (`signoff run
 signoff/lca_compact_edge.toml -j 8 --record`: `SIGNOFF PASS
 lca_compact-edge`, 29 passed), the own checks, the hand-off views and the
-table of release 3.1 against release 3.2.
+table of release 3.1 against release 3.2. Run 28, `make signoff
+RELEASES=3.2 SIGNOFF_FLAGS=--release` from a clean checkout of commit
+1c97fb3, rebuilt all seven releases with the same final DEFs (release 3.2's
+at md5 68d6088b) and gave `SIGNOFF PASS lca_compact-edge` (30 passed) with
+the record matched and every own check passing.
 
 | target | specification | measured in run 27 |
 |---|---|---|
@@ -73,9 +77,6 @@ table of release 3.1 against release 3.2.
 
 What stays open in release 3.2, with its reason:
 
-- Release 3.2 has not yet passed `make signoff RELEASES=3.2
-  SIGNOFF_FLAGS=--release` from a clean checkout; its sign-off with
-  `--record` (run 27) passed.
 - The old route of the core reset to the `out_valid` gate had a hop on M6,
   which goes with the change, so the chip remakes M6 and V5 as well as M1 to
   M5 and V1 to V4. Keeping M6 would need the new net to reuse that wire,
