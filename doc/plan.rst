@@ -1135,15 +1135,15 @@ column above its banks (49.21 um: two banks, two back halos and the channel)
 from the top halo to ``region_top_band`` below the north edge, and the
 channel's 11.77 x 43.08 um = 507 um2 below it:
 
-==================  ==========================  ===========  ==========
-band kept free      region of a pair, um2       slices'      north strip
-at the north edge                               density      um2
-==================  ==========================  ===========  ==========
-release 2.1, 12 um  49.21 x 29.16 + 507 = 1,942  57%          5,043
-12 um               49.21 x 16.20 + 507 = 1,304  85%          5,043
-6 um                49.21 x 22.20 + 507 = 1,599  69%          2,522
-4 um                49.21 x 24.20 + 507 = 1,698  65%          1,681
-==================  ==========================  ===========  ==========
+==================  ============================  ===========  ==========
+band kept free      region of a pair, um2         slices'      north strip
+at the north edge                                 density      um2
+==================  ============================  ===========  ==========
+release 2.1, 12 um  49.21 x 29.16 + 507 = 1,942   57%          5,043
+12 um               49.21 x 16.20 + 507 = 1,304   85%          5,043
+6 um                49.21 x 22.20 + 507 = 1,599   69%          2,522
+4 um                49.21 x 24.20 + 507 = 1,698   65%          1,681
+==================  ============================  ===========  ==========
 
 The placer treats a region as a fence, and the placement density is 0.64,
 so a region above 64% cannot spread to the target. Everything outside the

@@ -95,22 +95,22 @@ with the fix's wires alone, is ``runs/24-region.png``.
 Timing with the flow's extraction, release 3.0 against release 3.1 (worst
 of both modes' scenes):
 
-==============================  =============  =============  ==========
-pin                             3.0 setup, ps  3.1 setup, ps  plan
-==============================  =============  =============  ==========
-``bc_sample[0]/D`` (I)          +100.2         +95.6          about +100
-``bc_sample[8]/D`` (Q)          +125.2         +75.3          about +125
-AO332 of I, A3 and C1 (``nc``)  new            +161.6, +167.4 about +155
-AO332 of I, B2 (``g``)          new            +127.4         about +135
-AO332 of Q, A3, C1, B2          new            +115.1, +120.0 about +130
+==============================  =============  ===============  ==========
+pin                             3.0 setup, ps  3.1 setup, ps    plan
+==============================  =============  ===============  ==========
+``bc_sample[0]/D`` (I)          +100.2         +95.6            about +100
+``bc_sample[8]/D`` (Q)          +125.2         +75.3            about +125
+AO332 of I, A3 and C1 (``nc``)  new            +161.6, +167.4   about +155
+AO332 of I, B2 (``g``)          new            +127.4           about +135
+AO332 of Q, A3, C1, B2          new            +115.1, +120.0   about +130
                                                and +75.3
-``bc_sample[1]/D``, through     +69.1          +63.2          about +58
+``bc_sample[1]/D``, through     +69.1          +63.2            about +58
 ``a1`` of I
-through ``a0`` of I, of Q       +97.4, +93.3   +71.9, +72.6   about +65,
-                                                              +63
-through ``a2`` to ``a8``        at least       at least       above +80
+through ``a0`` of I, of Q       +97.4, +93.3   +71.9, +72.6     about +65,
+                                                                +63
+through ``a2`` to ``a8``        at least       at least         above +80
                                 +133.7         +100.8
-==============================  =============  =============  ==========
+==============================  =============  ===============  ==========
 
 Lane Q's ``g`` was the plan's worst miss: its AND2 sits in slice 9's group,
 37 um from the AO332, behind the repeated ``a0``. Hold at the sample's pins
