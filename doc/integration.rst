@@ -588,10 +588,14 @@ What changes for the chip:
   sees a whole transfer or none at every edge, and its count of stalled
   cycles stays consistent with its accepts. ``ring_out`` falls at a
   ``ring_clk`` edge in the same way (``doc/interface.rst``, Resets). From
-  power-up, ``ring_out`` is unknown until the first ``ring_clk`` edge with
-  ``ring_rst_n`` low, so the ring clock must run during the power-up reset,
-  as the reset rule already asks. Ports, cycles, settings, status and the
-  drop record are release 3.1's.
+  power-up, ``out_valid`` is unknown until the first ``clk`` edge with
+  ``rst_n`` low, and a word presented at that edge must not be taken; in
+  the same way ``ring_out`` is unknown until the first ``ring_clk`` edge
+  with ``ring_rst_n`` low. Both clocks must therefore run during the
+  power-up reset, as the reset rule already asks. Ports, cycles, settings,
+  status and the drop record are release 3.1's, except that up to release
+  3.1 ``out_valid`` and ``ring_out`` are low from power-up while their
+  resets are low.
 - Timing models. The arcs from ``rst_n`` to ``out_valid`` and from
   ``ring_rst_n`` to ``ring_out`` are gone. ``out_valid`` now also starts at
   ``rst_stage``, a register on ``clk``, and keeps its budget.

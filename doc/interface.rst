@@ -532,7 +532,11 @@ Core reset (``rst_n`` low):
   at the edge at which ``out_valid`` falls the word presented moves if
   ``out_ready`` is high; no later word is delivered. Up to release 3.1,
   ``out_valid`` falls as soon as ``rst_n`` falls, between edges, and the word
-  presented then does not move;
+  presented then does not move. From power-up, ``out_valid`` is unknown until
+  the first rising ``clk`` edge with ``rst_n`` low, since both of its terms are
+  registers that no reset has reached yet, and a word presented at that edge
+  must not be taken. Up to release 3.1, ``out_valid`` is low from power-up
+  while ``rst_n`` is low;
 - the sequencer is disabled with all settings zero, every phasor is
   ``(2047, 0)``, the core's flags, the drop record (1.1), the output buffer
   and all bank update state are cleared, and every bank entry counts as
@@ -551,7 +555,10 @@ Ring reset (``ring_rst_n`` low):
   ``ring_rst_n`` falls too close before the first to be registered by it, in
   which case the first may still shift. Between edges ``ring_out`` keeps its
   value, so the host samples a whole bit at every edge. Up to release 3.1,
-  ``ring_out`` falls as soon as ``ring_rst_n`` falls, between edges;
+  ``ring_out`` falls as soon as ``ring_rst_n`` falls, between edges. From
+  power-up, ``ring_out`` is unknown until the first rising ``ring_clk`` edge
+  with ``ring_rst_n`` low, and a bit shifted out at that edge must not be
+  used;
 - the core keeps running and keeps its settings, flags, drop record (1.1)
   and integrations. The crossing is held, and the config buffer is emptied at
   both ends. The status copy reads zero until the first snapshot after the

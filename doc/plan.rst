@@ -1574,7 +1574,10 @@ Logic:
   two edges later, through ``rst_centre``, and ``out_valid`` stays low until
   then. At the release ``rst_stage`` falls one edge before ``rst_centre``,
   while the stage is still empty, so the first word after a reset is
-  unchanged.
+  unchanged. The price is power-up: before the first ``clk`` edge neither
+  term has met a reset, so ``out_valid`` is unknown there, and any term
+  taken straight from ``rst_n`` would bring back the fall between edges
+  (``doc/interface.rst``, Resets, states the limit).
 - ``ring_out = ring_register[0]``. The ring reset clears the ring register at
   the first ``ring_clk`` edge after it asserts, so the register itself is
   the forcing term. After the release the register stays clear until the

@@ -81,8 +81,11 @@ What stays open in release 3.2, with its reason:
   which goes with the change, so the chip remakes M6 and V5 as well as M1 to
   M5 and V1 to V4. Keeping M6 would need the new net to reuse that wire,
   which the ECO stage does not do.
-- From power-up, `ring_out` is unknown until the first `ring_clk` edge with
-  `ring_rst_n` low; the reset rule already asks for both clocks to run.
+- From power-up, `out_valid` is unknown until the first `clk` edge with
+  `rst_n` low, and a word presented at that edge must not be taken; `ring_out`
+  is unknown until the first `ring_clk` edge with `ring_rst_n` low. Up to
+  release 3.1 both are low from power-up while their resets are low. The
+  reset rule already asks for both clocks to run.
 - Sign-off's DRC reads 69 of 344 windows; four lie over the ring gate's
   nets, and whether one covers the new wire along the north row could not be
   told (`runs/27-release-3.2-eco.rst`).
